@@ -27,16 +27,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core at the planned utilization, long side south
-# Both sides step by 0.54 um, two rows or ten sites.
+# core at the planned utilization, die at the planned aspect, long side south
+# The margin holds the pins clear of the core's rows and straps. The die's
+# height solves (aspect h - 2 margin)(h - 2 margin) = core area, and both core
+# sides then step by 0.54 um, two rows or ten sites.
 set utilization [expr {$::env(PWS_UTILIZATION) / 100.0}]
 set aspect $::env(PWS_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / 0.54) * 0.54}]
-set core_width [expr {ceil($core_area / $core_height / 0.54) * 0.54}]
-
-# The margin holds the pins clear of the core's rows and straps.
 set margin 2.16
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set b [expr {2 * $margin * ($aspect + 1)}]
+set c [expr {4 * $margin * $margin - $core_area}]
+set height [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
+set core_height [expr {round(($height - 2 * $margin) / 0.54) * 0.54}]
+set core_width [expr {round(($aspect * ($core_height + 2 * $margin) - 2 * $margin) / 0.54) * 0.54}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
@@ -45,7 +48,7 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
 
 puts [format "pws floorplan: cells %.1f um2 (%d flops as scan flops), macros %.1f um2" \
   $cell_area $flop_count $macro_area]
-puts [format "pws floorplan: core %.2f x %.2f um at %.1f%%, die %.2f x %.2f um" \
+puts [format "pws floorplan: core %.2f x %.2f um at %.1f%%, die %.2f x %.2f um, %.0f um2 at %.3f:1" \
   $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
-  $die_width $die_height]
+  $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]

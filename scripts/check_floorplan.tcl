@@ -19,7 +19,8 @@ proc microns {value} {
 
 # plan
 set plan_utilization 52.0
-set plan_aspect 1.8
+set plan_aspect_range {1.78 1.82}
+set plan_die_area 23800.0
 set plan_top_layer M7
 set plan_chains 12
 set south_ports {
@@ -62,7 +63,7 @@ proc check_placed {block} {
 # Placement adds taps, port buffers and repair buffers, for which 8 points are
 # allowed, and a figure 2 points under the plan means an oversized core.
 proc check_utilization {block} {
-  global plan_utilization plan_aspect
+  global plan_utilization
   set core_box [$block getCoreArea]
   set core_area [expr {double([$core_box dx]) * [$core_box dy]}]
   set used 0.0
@@ -79,9 +80,24 @@ proc check_utilization {block} {
     fail [format "utilization %.1f%% is outside %.0f%% to %.0f%%" $utilization \
       [expr {$plan_utilization - 2.0}] [expr {$plan_utilization + 8.0}]]
   }
-  set aspect [expr {double([$core_box dx]) / [$core_box dy]}]
-  if {abs($aspect - $plan_aspect) > 0.02} {
-    fail [format "core aspect %.3f is not %.1f" $aspect $plan_aspect]
+}
+
+# The outline is the die, long side south, at the aspect and within the area
+# that the specification fixes at RTL freeze.
+proc check_outline {block} {
+  global plan_aspect_range plan_die_area
+  set die [$block getDieArea]
+  set width [ord::dbu_to_microns [$die dx]]
+  set height [ord::dbu_to_microns [$die dy]]
+  set aspect [expr {$width / $height}]
+  set area [expr {$width * $height}]
+  puts [format "outline: die %.3f x %.3f um, %.0f um2 at %.3f:1" $width $height $area $aspect]
+  lassign $plan_aspect_range low high
+  if {$aspect < $low || $aspect > $high} {
+    fail [format "die aspect %.3f is outside %.2f to %.2f" $aspect $low $high]
+  }
+  if {$area > $plan_die_area} {
+    fail [format "die area %.0f um2 is over %.0f um2" $area $plan_die_area]
   }
 }
 
@@ -546,6 +562,7 @@ set status [catch {
   check_settings
   check_placed $block
   check_utilization $block
+  check_outline $block
   check_pins $block
   check_macros $block
   check_scan $block

@@ -104,3 +104,15 @@ min = 0.99
 [[goal]]
 figure = "bench_beats_per_cycle"
 min = 0.99
+
+# outline at RTL freeze: 52% utilization at 1.8:1, from the measured cell area
+[[goal]]
+figure = "die_area_um2"
+max = 23800
+
+# 1.8:1 outline, long side south
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.78
+max = 1.82
