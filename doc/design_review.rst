@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, and
 each finding below was shown with a failing case and fixed in the plan. Rows 1
 to 15 came from the first review, which covered ordinary operation, limits and
 mode changes, and the budgets. Rows 16 to 20 came from a second review of the
-fixed plan. Bench runs are named by their ``test`` plusarg. Model runs are
+fixed plan. Row 21 came from the gate-level simulation of the first routed
+run (*route-s9*). Bench runs are named by their ``test`` plusarg. Model runs are
 named as in ``model/run_models.sh``, where ``fence_msg`` checks the message
 model ``model/murphi/pws_fence_msg.m`` and ``resident_pipe`` the pipeline model
 ``model/murphi/pws_resident_pipe.m``. The other model runs remove one rule
@@ -121,3 +122,8 @@ stage or sign-off run that checks them.
      - Medium
      - Both reset pins are timed inputs sampled on their clock. Each ready output is a register that also takes the reset pin, so it falls at the edge that first samples the reset, and a transfer taken at that edge is discarded in the block and in the master, which shares the reset.
      - ``test=core_reset``, ``test=ctl_reset``, sign-off timing, mode ``func``
+   * - 21
+     - At power-up the divider's count of control reset edges can already read full, so with both resets asserted from time zero ``ctl_clk`` stops before any edge has sampled ``ctl_rst_n`` low. The control domain leaves the stop with its power-up values, and the AXI port shows responses that were never requested.
+     - High
+     - A register on ``clk`` holds the control domain in reset, and every AXI output except ``ctl_rdata`` low, from a stop until the second ``ctl_clk`` edge after the restart. A stop that follows the rule of row 19 sees no change at the pins.
+     - Sign-off gate-level simulation (random and all-ones power-up states), every bench run on the RTL with ``+verilator+rand+reset+1`` and ``+2``

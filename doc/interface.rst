@@ -28,7 +28,7 @@ its core's queue or about to be granted, and no other fence is pending ahead of
 it.
 
 ``SLOTS`` is the only parameter of the top module. It sets the number of
-resident slots per core, is 16 in the delivered block and may be 8 to 24. It
+resident slots per core, is 9 in the delivered block and may be 8 to 24. It
 changes only how often stamps stall. Every other rule here holds for every
 legal value.
 
@@ -287,7 +287,7 @@ carries the clock, resets, control port and test ports.
      - 12
      - ``clk``
      - rising
-     - Scan chain outputs. Tied low in the RTL, connected when the chains are inserted.
+     - Scan chain outputs. Tied low in the RTL, connected when the chains are inserted. In a netlist with chains each bit follows the last flop of its chain, so it has no reset value.
 
 The south edge has 569 pins and the west edge 136. The AXI port has no AxPROT
 signals. ``ctl_clk_out`` is the clock of every ``ctl_`` port, including
@@ -502,6 +502,31 @@ The first three are requirements of the design. The fourth is a checking bound.
 A warp closed by a release has no latency bound, and its beats are only required
 to follow.
 
+The first two bounds are made of two parts, each of which is a requirement of
+its own. A warp becomes eligible for dispatch at the edge at which it is
+written into its core's ready queue (``g_packer[c].u_packer.write_pointer``
+advances past it), and it is granted at the edge at which the arbiter's grant
+register takes it (``u_arbiter.grant_valid`` rises with ``grant_beat`` low and
+``grant_core`` equal to c).
+
+.. list-table:: Latency bounds of the internal events
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - Edge 0 takes
+     - Event
+     - By edge
+   * - The stamp that closes a warp, or the timeout expiry
+     - The warp is written into its core's ready queue
+     - 6
+   * - The grant of a warp
+     - First beat of that warp at ``disp_valid``
+     - 5
+
+Without contention the grant follows the ready-queue write at the next edge at
+which the arbiter can grant, so the sum of the two parts can exceed the
+combined bound by the grant's wait.
+
 Control registers
 -----------------
 
@@ -648,6 +673,24 @@ In functional operation (``test_mode`` low) these rules hold at all times:
 With ``test_mode`` high every clock gate is open, so ``ctl_clk`` and
 ``ctl_clk_out`` follow ``clk``. All paths between the two clocks are synchronous.
 
+Clock gating
+~~~~~~~~~~~~
+
+The slot fields and counters of each core are clocked through clock gates
+(``u_resident.g_gate[c].u_field_gate`` and ``u_count_gate``). In functional
+operation, once both resets have been high for two edges, these clocks pulse
+only at edges at which their registers load:
+
+* the field clock of every core pulses at the edge at which a stamp's decision
+  is taken, and at every edge while the head stamp stalls, since a decision can
+  allocate or release a slot in any core,
+* the count clock of core c pulses at those edges too, and at edge 3 of every
+  completion of core c, when its decrement is applied.
+
+A stamp that does not stall is decided at edge 3. So once every stamp that was
+taken has been decided, and no completion of core c was taken at the three
+edges before, neither clock of core c pulses.
+
 Resets
 ------
 
@@ -696,6 +739,18 @@ edge E+1 and stays known. The reset value of every output other than
 only a stop during a full reset sets it to a known state. A four-state
 simulation must therefore hold ``rst_n`` and ``ctl_rst_n`` low together from
 time zero for at least four ``clk`` cycles.
+
+At power-up the registers can hold any values, so the divider can stop
+``ctl_clk_out`` before any ``ctl_clk`` edge has sampled ``ctl_rst_n`` low. The
+control domain is therefore held in reset from a stop until the second
+``ctl_clk`` edge after the restart, and every AXI output except ``ctl_rdata``
+is low from the first edge after the restart. The values that the AXI outputs
+show before that edge are undefined, so at power-up ``ctl_rst_n`` must stay low
+until at least the second ``ctl_clk_out`` edge after the restart, which is edge
+R+5 below. The AXI master shares ``ctl_rst_n`` and ignores the port until then.
+In a reset sequence that follows the rules under Clocks the hold changes
+nothing at the pins, because the control domain is in reset over the same
+edges.
 
 Let R be the first ``clk`` edge that samples ``rst_n`` high. The core runs from
 edge R+2. Credits and completions are counted from edge R+4 (the shader cores

@@ -12,6 +12,9 @@ module pws_clock_div (
   logic       toggle;
   logic       clock_stop;
   logic [2:0] ctl_reset_edges;
+  logic [1:0] restart_edges;
+  logic       restart_hold;
+  logic       ctl_rst_sampled;
 
   // core reset sampler
   pws_reset_sync u_core_reset_sync (
@@ -26,7 +29,7 @@ module pws_clock_div (
     .clk       (ctl_clk),
     .rst_n     (ctl_rst_n),
     .test_mode (test_mode),
-    .rst       (ctl_rst)
+    .rst       (ctl_rst_sampled)
   );
 
   // control reset edge count
@@ -47,6 +50,22 @@ module pws_clock_div (
   always_ff @(posedge clk) begin
     toggle <= ~toggle & ~clock_stop;
   end
+
+  // restart hold
+  // From power-up the edge count can already read full, so the clock can stop
+  // before any ctl_clk edge has sampled the reset. The control domain is
+  // therefore held in reset from the stop until two ctl_clk edges after the
+  // restart. toggle is high at every clk edge that is also a ctl_clk edge.
+  always_ff @(posedge clk) begin
+    if (clock_stop) begin
+      restart_edges <= 2'b00;
+    end else if (toggle & ~restart_edges[1]) begin
+      restart_edges <= restart_edges + 2'b01;
+    end
+  end
+
+  assign restart_hold = ~test_mode & ~restart_edges[1];
+  assign ctl_rst = ctl_rst_sampled | restart_hold;
 
   pws_clock_gate u_clock_gate (
     .clk         (clk),
