@@ -17,14 +17,17 @@ SCAN_CHAINS ?= $(CHECK_RESULTS)/scan_chains.txt
 SCAN_WORK ?= $(CHECK_WORK)/scan
 SCAN_NETLIST ?= $(SCAN_WORK)/pws.v
 
-BUS_ODB ?= $(CHECK_RESULTS)/3_place.odb
+BUS_ODB ?= $(CHECK_RESULTS)/6_final.odb
+BUS_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 BUS_SDC ?= flow/modes/func.sdc
-BUS_SPEF ?=
+BUS_RUN ?= $(CHECK_RESULTS)
+BUS_COMMIT ?= $(shell git rev-parse --short HEAD)
 BUS_WORK ?= $(CHECK_WORK)/bus
-BUS_REPORT ?= $(BUS_WORK)/bus_plan.txt
+BUS_DOC ?= doc/bus_plan.rst
+BUS_PLACED_ODB ?= $(CHECK_RESULTS)/3_place.odb
 
 .PHONY: checks check-xstate check-xstate-bad check-vt check-vt-bad check-latency check-latency-bad \
-	check-scan check-scan-bad bus-plan bus-plan-bad
+	check-scan check-scan-bad bus-plan bus-plan-bad check-gating-bad
 
 checks: check-xstate check-vt check-latency check-scan bus-plan
 
@@ -62,6 +65,24 @@ check-latency-bad:
 	grep "completion to fence .* over" $(LATENCY_WORK)-bad/over.log
 	! LATENCY_LOG=tests/cases/checks/latency_missing.log scripts/check_latency.sh > $(LATENCY_WORK)-bad/missing.log 2>&1
 	grep "credit to first beat .* missing" $(LATENCY_WORK)-bad/missing.log
+	! LATENCY_LOG=tests/cases/checks/latency_queue_over.log scripts/check_latency.sh > $(LATENCY_WORK)-bad/queue_over.log 2>&1
+	grep "stamp to ready queue .* over" $(LATENCY_WORK)-bad/queue_over.log
+	! LATENCY_LOG=tests/cases/checks/latency_grant_missing.log scripts/check_latency.sh > $(LATENCY_WORK)-bad/grant_missing.log 2>&1
+	grep "grant to first beat .* missing" $(LATENCY_WORK)-bad/grant_missing.log
+	! LATENCY_LOG=tests/cases/checks/latency_bench_fail.log scripts/check_latency.sh > $(LATENCY_WORK)-bad/bench_fail.log 2>&1
+	grep "^LATENCY FAIL: the bench did not pass" $(LATENCY_WORK)-bad/bench_fail.log
+
+# The clock gating check in the latency run must fail on a slot table whose
+# count clock gate of core 0 is always open.
+check-gating-bad:
+	mkdir -p $(LATENCY_WORK)-gating
+	sed 's/\.enable      (rst | decide_valid | (decrement_valid \& (decrement_core == 2.(c)))),/.enable      (1),/' \
+		rtl/pws_resident.sv > $(LATENCY_WORK)-gating/pws_resident.sv
+	! cmp -s rtl/pws_resident.sv $(LATENCY_WORK)-gating/pws_resident.sv
+	! LATENCY_RESIDENT=$(LATENCY_WORK)-gating/pws_resident.sv LATENCY_WORK=$(LATENCY_WORK)-gating FLOW_HOME=$(FLOW_HOME) \
+		scripts/check_latency.sh > $(LATENCY_WORK)-gating/check.log 2>&1
+	grep "count clock of core" $(LATENCY_WORK)-gating/latency.log | head -1
+	grep "^LATENCY FAIL: the bench did not pass" $(LATENCY_WORK)-gating/check.log
 
 # scan shift
 # the netlist is written from SCAN_ODB. With SCAN_ODB empty, SCAN_NETLIST is
@@ -87,26 +108,43 @@ check-scan-bad:
 	grep "^SCAN FAIL: .* wrong bits" $(SCAN_WORK)-bad/broken.log
 
 # bus plan
-# without BUS_SPEF the plan is drawn from placement estimates
-bus_orfs = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# one session for each corner, because with both loaded OpenSTA mixes the
+# corners in the divided clock's latency
+bus_session = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) run \
 	DESIGN_CONFIG=$(abspath $(CONFIG)) \
 	WORK_HOME=$(abspath $(1)) \
 	NUM_CORES=4 \
+	CORNERS=$(2) \
 	RUN_SCRIPT=$(CURDIR)/scripts/bus_plan.tcl \
-	RUN_LOG_NAME_STEM=bus_plan \
-	BUS_ODB=$(abspath $(BUS_ODB)) \
-	BUS_SDC=$(abspath $(BUS_SDC))
+	RUN_LOG_NAME_STEM=bus_plan_$(2) \
+	BUS_ODB=$(abspath $(3)) \
+	BUS_SPEF=$(if $(4),$(abspath $(4))) \
+	BUS_SDC=$(abspath $(BUS_SDC)) \
+	BUS_DATA=$(abspath $(1))/$(2).tsv
 
 bus-plan:
 	mkdir -p $(BUS_WORK)
-	$(call bus_orfs,$(BUS_WORK)) run \
-		BUS_SPEF=$(if $(BUS_SPEF),$(abspath $(BUS_SPEF))) BUS_REPORT=$(abspath $(BUS_REPORT))
+	rm -f $(BUS_WORK)/slow.tsv $(BUS_WORK)/fast.tsv
+	for corner in slow fast; do \
+		$(call bus_session,$(BUS_WORK),$$corner,$(BUS_ODB),$(BUS_SPEF)) \
+		|| { echo "BUS FAIL: the $$corner session stopped, see $(abspath $(BUS_WORK))/logs"; exit 1; }; \
+	done
+	python3 scripts/bus_plan.py --slow $(BUS_WORK)/slow.tsv --fast $(BUS_WORK)/fast.tsv \
+		--run '$(BUS_RUN)' --commit '$(BUS_COMMIT)' --output $(BUS_DOC) \
+		--command 'make bus-plan CHECK_RESULTS=$(CHECK_RESULTS)$(if $(filter command line,$(origin BUS_RUN)), BUS_RUN=$(BUS_RUN))'
 
-# a SPEF without nets, given with a placed database, leaves every net of the
-# plan without routing
+# The plan is refused without a SPEF, with a SPEF that has no nets, and on a
+# placed database, whose nets have no routing. A data file cut short stops
+# the document.
 bus-plan-bad:
 	mkdir -p $(BUS_WORK)-bad
-	! $(call bus_orfs,$(BUS_WORK)-bad) run \
-		BUS_SPEF=$(abspath tests/cases/checks/no_nets.spef) BUS_REPORT=$(abspath $(BUS_WORK))-bad/bus_plan.txt \
-		> $(BUS_WORK)-bad/check.log 2>&1
-	grep "^BUS FAIL: net .* has no routing" $(BUS_WORK)-bad/check.log
+	! $(call bus_session,$(BUS_WORK)-bad,slow,$(BUS_ODB),) > $(BUS_WORK)-bad/no_spef.log 2>&1
+	grep "^BUS FAIL: BUS_SPEF is not set" $(BUS_WORK)-bad/no_spef.log
+	! $(call bus_session,$(BUS_WORK)-bad,slow,$(BUS_ODB),tests/cases/checks/no_nets.spef) \
+		> $(BUS_WORK)-bad/no_nets.log 2>&1
+	grep "^BUS FAIL: net .* has no parasitics" $(BUS_WORK)-bad/no_nets.log
+	! $(call bus_session,$(BUS_WORK)-bad,slow,$(BUS_PLACED_ODB),$(BUS_SPEF)) > $(BUS_WORK)-bad/placed.log 2>&1
+	grep "^BUS FAIL: net .* has no routing" $(BUS_WORK)-bad/placed.log
+	! python3 scripts/bus_plan.py --slow tests/cases/checks/bus_plan_cut.tsv --fast tests/cases/checks/bus_plan_cut.tsv \
+		--run bad --commit bad --command bad --output $(BUS_WORK)-bad/bus_plan.rst > $(BUS_WORK)-bad/cut.log 2>&1
+	grep "^BUS FAIL: .* has no end mark" $(BUS_WORK)-bad/cut.log

@@ -21,6 +21,11 @@ module pws_ref (
   input logic [3:0]   disp_quad_valid,
   input logic [255:0] disp_data,
   input logic [3:0]   disp_credit,
+  input logic [3:0][5:0] ready_write_pointer,
+  input logic         grant_valid,
+  input logic         grant_beat,
+  input logic [1:0]   grant_core,
+  input logic         internal_events,
   input logic [7:0]   timeout_cycles,
   input logic         strict,
   input logic         latency_check
@@ -36,6 +41,10 @@ module pws_ref (
   localparam int STAMP_TO_BEAT = 12;
   localparam int COMPLETION_TO_FENCE = 6;
   localparam int TILE_END_TO_FENCE = 7;
+
+  // bounds of the internal events, counted from the edge that loads each register
+  localparam int STAMP_TO_QUEUE = 6;
+  localparam int GRANT_TO_BEAT = 5;
 
   // a stamp taken while more tiles are open than slots exist can release a slot long after it is taken
   localparam int RELEASE_GRACE = 2000;
@@ -111,6 +120,12 @@ module pws_ref (
   logic [255:0] beat_data;
   int           beat_edge;
 
+  // ready-queue writes and grants by the edge that loaded them, oldest first
+  int         queue_write_edge [4][$];
+  logic [5:0] write_pointer_seen [4];
+  int         grant_edge [$];
+  int         grant_edge_core [$];
+
   // reset tracking
   bit armed = 0;
   bit in_reset = 0;
@@ -140,6 +155,8 @@ module pws_ref (
   int worst_stamp_latency = 0;
   int worst_completion_latency = 0;
   int worst_tile_end_latency = 0;
+  int worst_queue_latency = -1;
+  int worst_grant_latency = -1;
   int last_warp [4];
   int last_close_edge [4];
 
@@ -180,7 +197,10 @@ module pws_ref (
       in_flight[c] = 0;
       last_warp[c] = -1;
       last_close_edge[c] = -1;
+      queue_write_edge[c].delete();
     end
+    grant_edge.delete();
+    grant_edge_core.delete();
     beat_open = 0;
     release_from.delete();
     release_to.delete();
@@ -492,6 +512,7 @@ module pws_ref (
     beat_mask = disp_quad_valid;
     beat_data = disp_data;
     beat_edge = edge_number;
+    if (internal_events) take_grant(edge_number);
     if (credits[disp_core] == 0) begin
       fail($sformatf("core %0d was sent warp %0d without a credit", disp_core, disp_warp));
     end else begin
@@ -499,6 +520,29 @@ module pws_ref (
     end
     if (warp_busy[disp_core][disp_warp]) begin
       fail($sformatf("warp ID %0d of core %0d was given again before its completion", disp_warp, disp_core));
+    end
+  endtask
+
+  // the first beat of every warp follows the oldest grant not yet sent
+  task automatic take_grant(input int edge_number);
+    int granted;
+    int core;
+    int latency;
+    if (grant_edge.size() == 0) begin
+      fail($sformatf("beat 0 of warp %0d of core %0d without a grant", disp_warp, disp_core));
+      return;
+    end
+    granted = grant_edge.pop_front();
+    core = grant_edge_core.pop_front();
+    latency = edge_number - 1 - granted;
+    if (core != disp_core) begin
+      fail($sformatf("beat 0 of warp %0d went to core %0d, the grant at cycle %0d to core %0d", disp_warp, disp_core, granted, core));
+    end else if (latency_check) begin
+      if (latency > worst_grant_latency) worst_grant_latency = latency;
+      if (latency > GRANT_TO_BEAT) begin
+        fail($sformatf("core %0d: first beat of warp %0d by edge %0d after its grant at cycle %0d (bound %0d)",
+                       core, disp_warp, latency, granted, GRANT_TO_BEAT));
+      end
     end
   endtask
 
@@ -518,6 +562,16 @@ module pws_ref (
     int warp = beat_warp;
     int last_stamp;
     int cursor;
+    int written = -1;
+
+    // a core's ready queue is read in order, so its warps go out in the order written
+    if (internal_events) begin
+      if (queue_write_edge[core].size() == 0) begin
+        fail($sformatf("warp %0d of core %0d was dispatched without a write into the ready queue", warp, core));
+      end else begin
+        written = queue_write_edge[core].pop_front();
+      end
+    end
 
     if (!mask_is_prefix(beat_mask) || !mask_is_prefix(mask1) || beat_mask == 0 || (beat_mask != 4'b1111 && mask1 != 0)) begin
       fail($sformatf("warp %0d of core %0d: disp_quad_valid %b then %b does not fill positions from 0", warp, core, beat_mask, mask1));
@@ -610,7 +664,7 @@ module pws_ref (
 
     last_stamp = quad_stamp[serials[count - 1]];
     if (trace) $display("%0d: warp %0d core %0d tile %0d quads %0d (first beat %0d)", edge_number, warp, core, tile, count, beat_edge);
-    check_close(tile, pass, draw, count, last_stamp, warp, core);
+    check_close(tile, pass, draw, count, last_stamp, warp, core, written);
 
     while (stamps_head[tile] >= 0 && stamp_left[stamps_head[tile]] == 0) begin
       if (stamps_head[tile] == stamps_tail[tile]) stamps_tail[tile] = -1;
@@ -644,7 +698,7 @@ module pws_ref (
 
   // why the warp closed
   task automatic check_close(input int tile, input int pass, input int draw, input int count, input int last_stamp,
-                             input int warp, input int core);
+                             input int warp, input int core, input int written);
     int closing = -1;
     bit legal = 0;
     int next_covered = -1;
@@ -728,6 +782,26 @@ module pws_ref (
     if (latency_check && closing >= 0 && beat_edge - closing > STAMP_TO_BEAT) begin
       fail($sformatf("tile %0d: first beat at cycle %0d, %0d cycles after the closing stamp or expiry at cycle %0d (bound %0d)",
                      tile, beat_edge, beat_edge - closing, closing, STAMP_TO_BEAT - 1));
+    end
+    if (latency_check && closing >= 0 && written >= 0) begin
+      if (written - closing > worst_queue_latency) worst_queue_latency = written - closing;
+      if (written - closing > STAMP_TO_QUEUE) begin
+        fail($sformatf("tile %0d: warp written into the ready queue of core %0d by edge %0d after the closing stamp or expiry at cycle %0d (bound %0d)",
+                       tile, core, written - closing, closing, STAMP_TO_QUEUE));
+      end
+    end
+  endtask
+
+  // ready-queue writes and grants, seen at the edge after the one that loaded them
+  task automatic take_internal(input int edge_number);
+    logic [5:0] queued;
+    for (int c = 0; c < 4; c++) begin
+      queued = ready_write_pointer[c] - write_pointer_seen[c];
+      for (int n = 0; n < int'(queued); n++) queue_write_edge[c].push_back(edge_number - 1);
+    end
+    if (grant_valid && !grant_beat) begin
+      grant_edge.push_back(edge_number - 1);
+      grant_edge_core.push_back(grant_core);
     end
   endtask
 
@@ -839,6 +913,7 @@ module pws_ref (
         release_edge = edge_number;
       end
       if (armed) begin
+        if (internal_events) take_internal(edge_number);
         take_beat(edge_number);
         take_fence(edge_number);
         if (edge_number >= release_edge + 4) take_completion(edge_number);
@@ -847,6 +922,7 @@ module pws_ref (
         if (edge_number >= release_edge + 4) take_credits();
       end
     end
+    for (int c = 0; c < 4; c++) write_pointer_seen[c] = ready_write_pointer[c];
   end
 
 endmodule

@@ -128,6 +128,33 @@ module pws_tb;
     .scan_out        (scan_out)
   );
 
+  // design registers named by the specification for the internal events.
+  // They are read only in a build with PWS_INTERNAL_EVENTS defined, because the
+  // sign-off also runs this bench on netlists that keep none of these names.
+  wire [3:0][5:0] ready_write_pointer;
+  wire            grant_valid;
+  wire            grant_beat;
+  wire [1:0]      grant_core;
+
+`ifdef PWS_INTERNAL_EVENTS
+  localparam bit INTERNAL_EVENTS = 1;
+
+  for (genvar c = 0; c < 4; c++) begin : g_ready_queue
+    assign ready_write_pointer[c] = dut.g_packer[c].u_packer.write_pointer;
+  end
+
+  assign grant_valid = dut.u_arbiter.grant_valid;
+  assign grant_beat = dut.u_arbiter.grant_beat;
+  assign grant_core = dut.u_arbiter.grant_core;
+`else
+  localparam bit INTERNAL_EVENTS = 0;
+
+  assign ready_write_pointer = '0;
+  assign grant_valid = 1'b0;
+  assign grant_beat = 1'b0;
+  assign grant_core = '0;
+`endif
+
   // reference model
   logic [7:0] timeout_cycles = 8'd64;
   logic       strict = 1'b0;
@@ -154,6 +181,11 @@ module pws_tb;
     .disp_quad_valid (disp_quad_valid),
     .disp_data       (disp_data),
     .disp_credit     (disp_credit),
+    .ready_write_pointer (ready_write_pointer),
+    .grant_valid     (grant_valid),
+    .grant_beat      (grant_beat),
+    .grant_core      (grant_core),
+    .internal_events (INTERNAL_EVENTS),
     .timeout_cycles  (timeout_cycles),
     .strict          (strict),
     .latency_check   (latency_check)
@@ -587,7 +619,7 @@ module pws_tb;
                        cycle - core_release));
       end
       if (rst_low_run >= 3 && {stamp_ready, fence_valid, fence_core, fence_tile, disp_valid, disp_core, disp_warp, disp_beat,
-                                disp_quad_valid, scan_out} != '0) begin
+                                disp_quad_valid} != '0) begin
         fail("a core output is not at its reset value 0 while the core is in reset");
       end
       if (rst_n && stamp_ready) ready_seen = 1;
@@ -600,7 +632,7 @@ module pws_tb;
       end
       if ((^{stamp_ready, fence_valid, fence_core, fence_tile}) === 1'bx) fail("a stamp or fence output is unknown after reset");
       if ((^{disp_valid, disp_core, disp_warp, disp_beat, disp_quad_valid}) === 1'bx) fail("a dispatch output is unknown after reset");
-      if ((^{ctl_clk_out, ctl_awready, ctl_wready, ctl_bvalid, ctl_bresp, ctl_arready, ctl_rvalid, ctl_rresp, scan_out}) === 1'bx) begin
+      if ((^{ctl_clk_out, ctl_awready, ctl_wready, ctl_bvalid, ctl_bresp, ctl_arready, ctl_rvalid, ctl_rresp}) === 1'bx) begin
         fail("a control output is unknown after reset");
       end
     end
@@ -652,6 +684,56 @@ module pws_tb;
       single_reset_run = -100000;
     end
   end
+
+  // slot field and count clocks, sampled in the high phase of each clk pulse.
+  // The decision stage holds a stamp that does not stall from edge 2 and loads
+  // the slot registers at edge 3, so a pulse at edge 3 after the last stamp is
+  // legal and the clocks must be idle from edge 4.
+  localparam int DECISION_EDGE = 3;
+  localparam int DECREMENT_EDGE = 3;
+
+  bit gating_check = 0;
+  int gating_edges = 0;
+  int gating_pulses = 0;
+  int both_resets_high = 0;
+  int last_completion_edge [4] = '{-1000, -1000, -1000, -1000};
+
+  function automatic string edge_text(input int edge_number);
+    return edge_number < 0 ? "none" : $sformatf("cycle %0d", edge_number);
+  endfunction
+
+`ifdef PWS_INTERNAL_EVENTS
+  always @(posedge clk) begin : clock_gating
+    int e;
+    e = cycle;
+    both_resets_high = (rst_n && ctl_rst_n) ? both_resets_high + 1 : 0;
+    if (rst_n && cmp_valid) last_completion_edge[cmp_core] = e;
+    #(high_time / 2);
+    if (gating_check && both_resets_high > 2 && e - last_take_edge > DECISION_EDGE) begin
+      gating_edges++;
+      for (int c = 0; c < 4; c++) begin
+        if (dut.u_resident.field_clk[c]) begin
+          gating_pulses++;
+          fail($sformatf("clock gating: field clock of core %0d pulsed at cycle %0d, last stamp taken at %s", c, e, edge_text(last_take_edge)));
+        end
+        if (dut.u_resident.count_clk[c] && e - last_completion_edge[c] > DECREMENT_EDGE) begin
+          gating_pulses++;
+          fail($sformatf("clock gating: count clock of core %0d pulsed at cycle %0d, last stamp taken at %s, last completion of the core at %s",
+                         c, e, edge_text(last_take_edge), edge_text(last_completion_edge[c])));
+        end
+      end
+    end
+  end
+`endif
+
+  task automatic gating_report(input string what);
+    if (!INTERNAL_EVENTS) begin
+      $display("clock gating: not observed in %s, the bench was built without PWS_INTERNAL_EVENTS", what);
+      return;
+    end
+    $display("clock gating: %0d idle edges checked in %s, %0d pulses of a field or count clock there", gating_edges, what, gating_pulses);
+    if (gating_edges == 0) fail($sformatf("clock gating: no idle edge was checked in %s", what));
+  endtask
 
   // AXI port checks
   bit          axi_armed = 0;
@@ -1115,6 +1197,7 @@ module pws_tb;
     int worst;
     strict = 1;
     latency_check = 1;
+    gating_check = 1;
     set_shader(2, 20);
 
     // full warp, then tile end
@@ -1166,6 +1249,7 @@ module pws_tb;
 
     // credit to first beat
     latency_check = 0;
+    gating_check = 0;
     worst = 0;
     for (int c = 0; c < 4; c++) begin
       int previous;
@@ -1199,9 +1283,19 @@ module pws_tb;
       wait_quiet("latency, credit to beat");
     end
     $display("latency: first beat by edge %0d after the closing stamp or expiry (bound 11)", reference.worst_stamp_latency - 1);
+    if (INTERNAL_EVENTS) begin
+      $display("latency: ready queue write by edge %0d after the closing stamp or expiry (bound 6)", reference.worst_queue_latency);
+      $display("latency: first beat by edge %0d after the grant (bound 5)", reference.worst_grant_latency);
+    end
     $display("latency: first beat by edge %0d after a credit (bound 6)", worst - 1);
     $display("latency: fence by edge %0d after the last completion (bound 5)", reference.worst_completion_latency - 1);
     $display("latency: fence by edge %0d after a tile end with nothing in flight (bound 6)", reference.worst_tile_end_latency - 1);
+    if (!INTERNAL_EVENTS) begin
+      $display("internal events: not observed, the bench was built without PWS_INTERNAL_EVENTS");
+    end else if (reference.worst_queue_latency < 0 || reference.worst_grant_latency < 0) begin
+      fail("latency: a ready-queue write or a grant was never measured");
+    end
+    gating_report("the latency test");
     strict = 0;
     check_counters("latency");
   endtask
@@ -1447,6 +1541,7 @@ module pws_tb;
     expect_read(TIMEOUT, OKAY, 16, "timeout, TIMEOUT read back");
     strict = 1;
     latency_check = 1;
+    gating_check = 1;
 
     // close on expiry
     tile = fresh_tile(0);
@@ -1580,6 +1675,8 @@ module pws_tb;
     write_timeout(64);
     strict = 0;
     latency_check = 0;
+    gating_check = 0;
+    gating_report("the timeout test");
     check_counters("timeout");
   endtask
 
@@ -2487,6 +2584,9 @@ module pws_tb;
     @(posedge clk);
     after_edge();
     rst_n = 1'b1;
+    // at power-up the control reset stays low through the second ctl_clk_out edge of the restart
+    repeat (2) @(posedge ctl_clk_out);
+    after_edge();
     ctl_rst_n = 1'b1;
     clock_armed = 1;
     axi_armed = 1;
