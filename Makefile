@@ -18,7 +18,8 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 RESULTS = $(abspath $(WORK))/results/asap7/pws/base
 
-.PHONY: synth floorplan place cts route final eco flow ci-place check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place cts route final eco flow ci-place check-floorplan check-floorplan-bad \
+	clock-report clock-report-bad
 
 synth:
 	$(ORFS) synth
@@ -32,33 +33,50 @@ place:
 cts:
 	$(ORFS) cts
 
+# Global route, then repair at one corner a session, then detailed route.
 route:
-	$(ORFS) route
+	$(ORFS) $(RESULTS)/5_1_grt.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair_fast CORNERS=fast
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair_slow CORNERS=slow
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final:
 	$(ORFS) finish
 
-# The ECO reads the final database and writes the repaired one as the fill
-# result of its own variant, from which the stock final report and GDS follow.
+# The ECO repairs hold at the fast and then the slow corner, and setup and
+# slew at the slow corner last, each in a session of one corner. Its result
+# is the fill stage of its own variant, from which the stock final report and
+# GDS follow. A pass without violations copies its input unchanged.
+ECO_RESULTS = $(abspath $(WORK))/results/asap7/pws/eco
+ECO = $(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+
 eco:
-	$(ORFS) run FLOW_VARIANT=eco RUN_LOG_NAME_STEM=7_eco \
-		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl PWS_ECO_ODB=$(RESULTS)/6_final.odb
+	$(ECO) CORNERS=fast PWS_ECO_REPAIR=hold RUN_LOG_NAME_STEM=7_1_eco_hold_fast \
+		PWS_ECO_ODB=$(RESULTS)/6_final.odb PWS_ECO_OUTPUT=7_1_eco_hold_fast.odb
+	$(ECO) CORNERS=slow PWS_ECO_REPAIR=hold RUN_LOG_NAME_STEM=7_2_eco_hold_slow \
+		PWS_ECO_ODB=$(ECO_RESULTS)/7_1_eco_hold_fast.odb PWS_ECO_OUTPUT=7_2_eco_hold_slow.odb
+	$(ECO) CORNERS=slow PWS_ECO_REPAIR=setup RUN_LOG_NAME_STEM=7_3_eco_setup \
+		PWS_ECO_ODB=$(ECO_RESULTS)/7_2_eco_hold_slow.odb PWS_ECO_OUTPUT=6_1_fill.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-flow:
-	$(ORFS) synth floorplan place cts route finish
+flow: synth
+	$(ORFS) floorplan place cts
+	$(MAKE) --no-print-directory route
+	$(ORFS) finish
 	$(MAKE) --no-print-directory eco
 
 # synthesis to global placement, then the floorplan check
-ci-place:
-	$(ORFS) synth floorplan $(RESULTS)/3_3_place_gp.odb
+ci-place: synth
+	$(ORFS) floorplan $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-floorplan ODB=$(RESULTS)/3_3_place_gp.odb
 
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PWS_ODB=$(abspath $(ODB))
 
 # The floorplan check must fail on a placed design with two south pins
-# swapped and on settings that open M8 to signals.
+# swapped, on one with a die stretched out of its outline and on settings
+# that open M8 to signals.
 check-floorplan-bad:
 	mkdir -p $(WORK)/tests
 	PWS_ODB=$(if $(ODB),$(abspath $(ODB)),$(RESULTS)/3_place.odb) \
@@ -67,17 +85,37 @@ check-floorplan-bad:
 	! $(MAKE) --no-print-directory check-floorplan ODB=$(WORK)/tests/shuffled.odb \
 		> $(WORK)/tests/shuffled.log 2>&1
 	grep "FAIL: south pin" $(WORK)/tests/shuffled.log
+	PWS_ODB=$(if $(ODB),$(abspath $(ODB)),$(RESULTS)/3_place.odb) \
+	PWS_ODB_OUT=$(abspath $(WORK))/tests/wide_die.odb \
+	$(OPENROAD) tests/cases/wide_die.tcl
+	! $(MAKE) --no-print-directory check-floorplan ODB=$(WORK)/tests/wide_die.odb \
+		> $(WORK)/tests/wide_die.log 2>&1
+	grep "FAIL: die aspect" $(WORK)/tests/wide_die.log
 	! $(MAKE) --no-print-directory check-floorplan CONFIG=tests/cases/wrong_layer.mk ODB=$(ODB) \
 		> $(WORK)/tests/wrong_layer.log 2>&1
 	grep "FAIL: MAX_ROUTING_LAYER" $(WORK)/tests/wrong_layer.log
 
+# clock tree figures at one corner, from placement estimates or a SPEF
+CLOCK_CORNER ?= slow
+CLOCK_SPEF ?=
+clock-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(CLOCK_CORNER) \
+		CORNERS=$(CLOCK_CORNER) CLOCK_ODB=$(abspath $(ODB)) CLOCK_SDC=$(CURDIR)/flow/modes/func.sdc \
+		CLOCK_SPEF=$(if $(CLOCK_SPEF),$(abspath $(CLOCK_SPEF)))
+
+clock-report-bad:
+	mkdir -p $(WORK)/tests
+	! $(MAKE) --no-print-directory clock-report ODB=$(WORK)/tests/missing.odb > $(WORK)/tests/clock_missing.log 2>&1
+	grep "^CLOCK FAIL: .*missing.odb not found" $(WORK)/tests/clock_missing.log
+
 # project checks, models and sign-off
 -include scripts/checks.mk
+-include scripts/views.mk
 
 SIGNOFF_OUT ?= build/signoff
 PLACED_GP = $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: ci model signoff
+.PHONY: ci model signoff final-checks
 
 # the README's test command
 ci:
@@ -91,8 +129,20 @@ ci:
 model:
 	MODEL_BUILD=$(abspath build/model) model/run_models.sh
 
-# every stage from a clean checkout, then the whole sign-off and the own checks
+# every stage from a clean checkout, then the own checks on the final
+# database, the views and the whole sign-off
+FINAL = $(abspath $(WORK))/results/asap7/pws/eco
+
 signoff:
 	$(MAKE) --no-print-directory flow NUM_CORES=$(NUM_CORES)
-	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory final-checks
 	signoff run signoff/pws.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/pws
+
+final-checks:
+	$(MAKE) --no-print-directory checks CHECK_RESULTS=$(FINAL) VT_ODB=$(FINAL)/6_final.odb \
+		SCAN_ODB= SCAN_NETLIST=$(FINAL)/6_final.v SCAN_CHAINS=$(RESULTS)/scan_chains.txt \
+		BUS_ODB=$(FINAL)/6_final.odb BUS_SPEF=$(FINAL)/6_final.spef
+	$(MAKE) --no-print-directory clock-report ODB=$(FINAL)/6_final.odb CLOCK_SPEF=$(FINAL)/6_final.spef CLOCK_CORNER=slow
+	$(MAKE) --no-print-directory clock-report ODB=$(FINAL)/6_final.odb CLOCK_SPEF=$(FINAL)/6_final.spef CLOCK_CORNER=fast
+	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(FINAL)
+	$(MAKE) --no-print-directory check-pins

@@ -418,12 +418,15 @@ With the first estimate of 6,000 um2 of cells:
 
   core area = (6,000 + 4,962.5) / 0.52 = 21,082 um2
 
-At 1.8:1 with the long side south this gives sqrt(21,082 x 1.8) = 194.8 um by
-108.2 um. The height is rounded up to whole steps of 2.16 um (eight rows) and
-the width to steps of 1.08 um, which gives 198.7 x 110.2 um for the estimate.
-A margin of 2.16 um on every side keeps the pins clear of the rows and straps.
-The outline is fixed at RTL freeze from the measured cell area of the first
-synthesis, by the same rule.
+The outline is the die, at 1.8:1 with the long side south. A margin m of
+2.16 um on every side keeps the pins clear of the rows and straps, so the die
+height h solves
+
+  (1.8 h - 2m) (h - 2m) = core area
+
+and the core's sides are then rounded to whole steps of 0.54 um (two rows, or
+ten sites). For the estimate this gives a die of about 200.9 x 111.6 um. The
+outline is fixed at RTL freeze from the measured cell area, by the same rule.
 
 The 569 south pins fit easily along 199 um. On one track each they would take
 20.5 um on M3 (0.036 um pitch), 27.3 um on M5 (0.048 um) or 36.4 um on M7
@@ -700,6 +703,15 @@ miss hold by 55 + 8 - 35 = 28 ps. The SRAM clock pins are therefore placed at
 least 45 ps ahead of the flops that drive them at FF, which leaves 17 ps of
 margin without wire delay. The offset is made of buffer delay, so it grows to
 about 80 ps at SS. Hold buffers cover what remains after the clock tree.
+
+The offset is built from the register tree itself. Each SRAM has one buffer
+beside its pins, fed from the tree net nearest to it two buffer levels above
+the flops, and moved up the tree one level at a time until the SRAM leads its
+earliest driver by 50 ps at FF. Trim buffers in front of the SRAM's buffer then
+take back any whole buffer delay of excess. The offset is thus made of the
+tree's own levels and scales with the tree between corners. Because a tap
+moves by whole levels and a level takes about twice as long at SS as at FF,
+the offset at SS comes out at 84 to 140 ps rather than 80 (run *tree-s9*).
 
 IR drop
 ~~~~~~~

@@ -59,9 +59,19 @@ export TNS_END_PERCENT = 100
 # Port budgets follow the built tree, so the SDC is read again after
 # clock_tree_synthesis and timing is repaired from that hook instead.
 export PRE_CTS_TCL = $(PWS_FLOW)/pre_cts.tcl
+# The builder's own leaves of 30 flops over 50 um reached 74 ps of clock slew
+# at the typical corner after global routing, where the limit is 60.
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 35
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PWS_FLOW)/post_cts.tcl
 export PWS_SDC = $(SDC_FILE)
+
+# global route
+# Repair at global route runs one corner a session in the route target of the
+# Makefile (flow/grt_repair.tcl), because with both corners loaded the divided
+# clock's latency mixes them.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PWS_FLOW)/pre_final_report.tcl

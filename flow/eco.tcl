@@ -2,10 +2,12 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
+# Each pass runs with one corner loaded, because with both loaded OpenSTA
+# mixes the corners in the divided clock's latency.
+set repair $::env(PWS_ECO_REPAIR)
+set corner $::env(CORNERS)
 set input_odb $::env(PWS_ECO_ODB)
-set input_sdc [file rootname $input_odb].sdc
-set output_odb [file join $::env(RESULTS_DIR) 6_1_fill.odb]
-set output_sdc [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
+set output_odb [file join $::env(RESULTS_DIR) $::env(PWS_ECO_OUTPUT)]
 file mkdir $::env(RESULTS_DIR) $::env(REPORTS_DIR)
 
 read_db $input_odb
@@ -13,56 +15,75 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(PWS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 
 # parasitics
-# Sign-off's own SPEF is read where there is one for each corner, and the
-# final report's otherwise. Extraction in this session would drop the
-# router's patches from the database that is written at the end.
+# Sign-off's SPEF of the corner is read where there is one, and otherwise the
+# one written beside the input database.
+set spef [file rootname $input_odb].spef
 set spef_dir [env_var_or_empty PWS_ECO_SPEF_DIR]
-foreach corner {slow fast} {
-  if {$spef_dir ne "" && [file exists $spef_dir/$corner.spef]} {
-    read_spef -corner $corner $spef_dir/$corner.spef
-  } else {
-    read_spef -corner $corner [file rootname $input_odb].spef
-  }
+if {$spef_dir ne "" && [file exists $spef_dir/$corner.spef]} {
+  set spef $spef_dir/$corner.spef
 }
-
-# violations
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
-set slew_violations [sta::max_slew_violation_count]
-set capacitance_violations [sta::max_capacitance_violation_count]
-puts [format "pws eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
-  [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}] $slew_violations $capacitance_violations]
-
-# Without violations the database passes through unchanged.
-if {$setup_slack >= 0 && $hold_slack >= 0 && !$slew_violations && !$capacitance_violations} {
-  puts "pws eco: nothing to repair"
-  file copy -force $input_odb $output_odb
-  file copy -force $input_sdc $output_sdc
-  exit
-}
+read_spef $spef
 
 # cells before repair
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# routing layers and adjustments of the platform, then the global routes
+source $::env(FASTROUTE_TCL)
+if {![grt::have_routes]} {
+  global_route
+}
+global_route -start_incremental
+
+# violations
+# The setup pass also cuts stretched clock leaves, which break the clock slew
+# limit at the typical corner and show at no corner loaded here.
+# Setup is judged in functional operation, with scan_en and test_mode held.
+if {$repair eq "setup"} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  source [file join [file dirname [info script]] clock_leaves.tcl]
+  set slack [sta::worst_slack_cmd max]
+  set slew_violations [sta::max_slew_violation_count]
+  set capacitance_violations [sta::max_capacitance_violation_count]
+  puts [format "pws eco: %s corner, setup %.1f ps, %d slew and %d capacitance violations" \
+    $corner [expr {1e12 * $slack}] $slew_violations $capacitance_violations]
+  set clean [expr {$slack >= 0 && !$slew_violations && !$capacitance_violations && !$::clock_leaf_changes}]
+} else {
+  set slack [sta::worst_slack_cmd min]
+  puts [format "pws eco: %s corner, hold %.1f ps" $corner [expr {1e12 * $slack}]]
+  set clean [expr {$slack >= 0}]
+}
+
+# Without violations the database passes through unchanged.
+if {$clean} {
+  puts "pws eco: nothing to repair"
+  file copy -force $input_odb $output_odb
+  file copy -force $spef [file rootname $output_odb].spef
+  exit
+}
 
 # repair
+# Buffers stay in the setup pass, since the hold that some of them serve is
+# not loaded.
 remove_fillers
-global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design_helper
-repair_timing_helper
+if {$repair eq "setup"} {
+  repair_design_helper
+  repair_timing_helper -setup -skip_buffer_removal
+} else {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
+  repair_timing_helper -hold
+}
 
-# Only new and resized cells move in legalization.
+# Only new, resized and moved cells move in legalization.
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -79,13 +100,14 @@ foreach inst $locked {
 check_placement -verbose
 
 # Every net on a changed or moved cell is routed again.
-set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation] &&
+      [lsearch -exact $changed $inst] < 0} {
     lappend changed $inst
   }
 }
+set touched {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -105,9 +127,8 @@ global_route -end_incremental
 # detailed route
 # A routed block can stop the router with DRT-1231 on a pin of a net that was
 # not touched. That net loses its wires as well, and the router runs again.
-set route_args [list -output_drc [file join $::env(REPORTS_DIR) eco_route_drc.rpt] \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
-for {set attempt 0} {$attempt < 4} {incr attempt} {
+set route_args [list -output_drc [file join $::env(REPORTS_DIR) eco_${repair}_${corner}_drc.rpt] -verbose 1]
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$route_args} message]
   set log [utl::teeStringEnd]
@@ -139,6 +160,17 @@ check_antennas
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
 write_db $output_odb
-file copy -force $input_sdc $output_sdc
+
+# Extraction comes after the database is written, since it drops the
+# router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file rootname $output_odb].spef
+read_spef [file rootname $output_odb].spef
+if {$repair eq "setup"} {
+  puts [format "pws eco: after repair, setup %.1f ps, %d slew and %d capacitance violations" \
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+} else {
+  puts [format "pws eco: after repair, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+}

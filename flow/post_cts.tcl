@@ -11,6 +11,8 @@ foreach iterm [$::forwarded_clock_source getITerms] {
 }
 $port_buffer setPlacementStatus PLACED
 
+source [file join [file dirname [info script]] clock_leaves.tcl]
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] sram_clock.tcl]
@@ -20,8 +22,27 @@ source [file join [file dirname [info script]] sram_clock.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(PWS_SDC)
 
+# With both corners loaded, OpenSTA gives ctl_clk its latest latency up to
+# the divider's gate at both corners and its earliest at both, so hold into
+# ctl_clk flops and at the ports timed on ctl_clk_out reads up to 200 ps
+# short at the fast corner. Repair then strings hold buffers on paths that
+# sign-off, one corner at a time, finds met. The flow leaves that hold to the
+# repair at global route and to the ECO, whose sessions load one corner each.
+set_false_path -hold -to [get_clocks {ctl_clk ctl_clk_out}]
+
+# Setup is repaired first, in functional operation only, with scan_en and
+# test_mode held, since the scan enable and the reset bypass of test mode would
+# otherwise be timed at the functional period into every flop. Hold repair,
+# with both free, may also use the delay cells HB1xp67 to HB4xp67, which the
+# platform bars with the other *xp* cells, because the smallest free buffer
+# gives about 10 ps a cell at the fast corner.
 estimate_parasitics -placement
-repair_timing_helper
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing_helper -setup
+unset_case_analysis [get_ports {scan_en test_mode}]
+unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells HB*xp67_ASAP7*]
 
 detailed_placement
 check_placement -verbose

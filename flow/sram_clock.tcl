@@ -1,30 +1,13 @@
 set block [ord::get_db_block]
 
-# The SRAMs' inputs need 55 ps of hold with the derate. The SRAMs are clocked
-# from the port through a branch of their own, a root buffer and a buffer in
-# each channel, while the tree that the builder made for everything else
-# starts behind delay buffers. These are added until every SRAM leads the
-# earliest flop that drives it by 55 ps at the fast corner.
-set sram_lead 55e-12
-set buffer_delay 35e-12
+# The SRAMs' inputs need 55 ps of hold with the derate. Every SRAM is clocked
+# ahead of the earliest flop that drives it, by 50 ps at the fast corner, and
+# hold buffers cover the rest. One trim buffer delays an SRAM by about 15 ps
+# at the fast corner.
+set sram_lead 50e-12
+set trim_step 15e-12
 
-# Clock arrival of a rising edge at one corner: the earliest with side min,
-# the latest with side max.
-proc clock_arrival {pin corner side} {
-  set found ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock} [$path tag] -> path_corner] && $path_corner eq $corner} {
-      set time [$path arrival]
-      if {$found eq "" || ($side eq "min" ? $time < $found : $time > $found)} {
-        set found $time
-      }
-    }
-  }
-  $paths finish
-  return $found
-}
+source [file join [file dirname [info script]] sram_taps.tcl]
 
 # the tree's own buffer, from the port's loads
 set root [[$block findBTerm clk] getNet]
@@ -38,41 +21,82 @@ if {$tree_buffer eq ""} {
   error "pws clock: the clock tree has no buffer on the port net of clk"
 }
 
-# flops that drive each SRAM
 sta::worst_slack_cmd max
-set taps {}
-foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"] {
-  set inputs [get_pins -of_objects $cell -filter "direction == input"]
-  set drivers {}
-  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
-    if {[string first / [get_full_name $pin]] >= 0 &&
-        ![string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend drivers $pin
-    }
+set taps [sram_taps]
+
+# SRAM taps on the register tree
+# Each SRAM has a buffer of its own beside its pins, since the two clock pins
+# of one SRAM are all that a buffer can drive within the clock slew limit.
+# The buffer takes its clock from the register tree, at the nearest net two
+# buffer levels above the flops, and moves up the tree one level at a time
+# while the SRAM leads its drivers by less than it needs at the fast corner.
+# Its lead is then made of the tree's own buffers, so it follows the tree
+# from corner to corner, and the tree keeps its own insertion delay.
+proc clock_buffer {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
   }
-  if {![llength $drivers]} {
-    error "pws clock: no clocked driver found for [get_full_name $cell]"
-  }
-  set inst [sta::sta_to_db_inst $cell]
-  dict set taps [$inst getName] [dict create inst $inst cell $cell drivers $drivers]
+  set input [[$inst findITerm A] getNet]
+  return [expr {$input ne "NULL" && [$input getSigType] eq "CLOCK"}]
 }
 
-# lead of an SRAM's clock over the earliest flop that drives it
-proc sram_clock_lead {tap corner} {
-  set earliest ""
-  foreach pin [dict get $tap drivers] {
-    set arrival [clock_arrival $pin $corner min]
-    if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
-      set earliest $arrival
+# buffer levels between a clock net and the flops below it, the fewest of
+# any branch
+proc clock_level {net} {
+  global clock_levels
+  if {[dict exists $clock_levels [$net getName]]} {
+    return [dict get $clock_levels [$net getName]]
+  }
+  set level ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[clock_buffer $inst]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set below [expr {[clock_level $output] + 1}]
+    } else {
+      set below 0
+    }
+    if {$level eq "" || $below < $level} {
+      set level $below
     }
   }
-  set pin [get_pins -of_objects [dict get $tap cell] -filter "name == rclk"]
-  return [expr {$earliest - [clock_arrival $pin $corner max]}]
+  if {$level eq ""} {
+    set level 0
+  }
+  dict set clock_levels [$net getName] $level
+  return $level
 }
 
-# SRAM branch
-# One buffer serves the SRAMs whose pins face one channel.
-set channels {}
+# the net that feeds the buffer driving a clock net, or nothing at the root
+proc clock_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [clock_buffer [$iterm getInst]]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  return ""
+}
+
+set ::clock_levels {}
+set trunks {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_*_clk_regs [$inst getName]] && [clock_buffer $inst]} {
+    set net [[$inst findITerm Y] getNet]
+    if {[clock_level $net] == 2} {
+      lappend trunks [list $net {*}[$inst getLocation]]
+    }
+  }
+}
+if {![llength $trunks]} {
+  error "pws clock: the register tree has no net two levels above its flops"
+}
+
 dict for {name tap} $taps {
   set inst [dict get $tap inst]
   set box [$inst getBBox]
@@ -80,113 +104,85 @@ dict for {name tap} $taps {
   set offset [ord::microns_to_dbu 1.0]
   set x [expr {[$pin_box xMin] < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $offset : [$box xMax] + $offset}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set found ""
-  dict for {key members} $channels {
-    lassign $key channel_x channel_y
-    if {$channel_y == [$box yMin] && abs($channel_x - $x) < [ord::microns_to_dbu 20.0]} {
-      set found $key
-    }
+  set buffer [odb::dbInst_create $block $tree_buffer "sram_clock_buffer_[$inst getId]"]
+  set leaf_net [odb::dbNet_create $block "sram_clock_[$inst getId]"]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf_net
+  foreach pin {rclk wclk} {
+    [$inst findITerm $pin] connect $leaf_net
   }
-  if {$found eq ""} {
-    set found [list $x [$box yMin]]
-  }
-  dict lappend channels $found [list $inst $x $y]
-}
-
-set branch_root [odb::dbInst_create $block $tree_buffer sram_clock_root]
-set branch_net [odb::dbNet_create $block sram_clock]
-$branch_net setSigType CLOCK
-[$branch_root findITerm Y] connect $branch_net
-set centre_x 0
-set centre_y 0
-set index 0
-set channel_buffers {}
-dict for {key members} $channels {
-  set x 0
-  set y 0
-  set buffer [odb::dbInst_create $block $tree_buffer "sram_clock_buffer_$index"]
-  dict set channel_buffers $key $buffer
-  set channel_net [odb::dbNet_create $block "sram_clock_$index"]
-  $channel_net setSigType CLOCK
-  [$buffer findITerm A] connect $branch_net
-  [$buffer findITerm Y] connect $channel_net
-  foreach member $members {
-    lassign $member inst member_x member_y
-    foreach pin {rclk wclk} {
-      [$inst findITerm $pin] connect $channel_net
-    }
-    set x [expr {$x + $member_x / [llength $members]}]
-    set y [expr {$y + $member_y / [llength $members]}]
-  }
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set centre_x [expr {$centre_x + $x / [dict size $channels]}]
-  set centre_y [expr {$centre_y + $y / [dict size $channels]}]
-  incr index
-}
-$branch_root setPlacementStatus PLACED
 
-# The root buffer stands at the port net's pin nearest the SRAMs' centre.
-set tree_loads {}
-set tree_iterms [$root getITerms]
-set distance ""
-foreach iterm $tree_iterms {
-  lassign [[$iterm getInst] getLocation] x y
-  if {$distance eq "" || abs($x - $centre_x) + abs($y - $centre_y) < $distance} {
-    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    $branch_root setLocation $x $y
-  }
-  lappend tree_loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-[$branch_root findITerm A] connect $root
-
-# Delay ahead of the tree, at the port, so that every branch of the tree
-# keeps its wire from there.
-set port_box [[$block findBTerm clk] getBBox]
-set port_location [list [ord::dbu_to_microns [expr {[[$block getCoreArea] xMin] + [ord::microns_to_dbu 1.0]}]] \
-  [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]]
-for {set delays 0} {$delays <= 8} {incr delays} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set least ""
-  dict for {name tap} $taps {
-    set lead [sram_clock_lead $tap fast]
-    if {$least eq "" || $lead < $least} {
-      set least $lead
+  set nearest ""
+  set distance ""
+  foreach trunk $trunks {
+    lassign $trunk net trunk_x trunk_y
+    if {$distance eq "" || abs($trunk_x - $x) + abs($trunk_y - $y) < $distance} {
+      set distance [expr {abs($trunk_x - $x) + abs($trunk_y - $y)}]
+      set nearest $net
     }
   }
-  if {$least >= $sram_lead} {
-    break
-  }
-  insert_buffer -buffer_cell [$tree_buffer getName] -net [[[lindex $tree_iterms 0] getNet] getName] \
-    -load_pins $tree_loads -buffer_name clock_delay_$delays -net_name clock_delay_$delays \
-    -location $port_location
-}
-
-# A channel whose SRAMs lead by a whole buffer more than needed gets one more
-# buffer ahead of its own, which keeps the lead at the slow corner near what
-# the write paths can spare.
-set trimmed 0
-dict for {key members} $channels {
-  set buffer [dict get $channel_buffers $key]
-  set channel_lead ""
-  foreach member $members {
-    set lead [sram_clock_lead [dict get $taps [[lindex $member 0] getName]] fast]
-    if {$channel_lead eq "" || $lead < $channel_lead} {
-      set channel_lead $lead
-    }
-  }
-  if {$channel_lead >= $sram_lead + $buffer_delay} {
-    insert_buffer -buffer_cell [$tree_buffer getName] -net sram_clock -load_pins [list [sta::find_pin [$buffer getName]/A]] \
-      -buffer_name "[$buffer getName]_delay" -net_name "[$buffer getName]_delay" -location [lmap value [$buffer getLocation] {ord::dbu_to_microns $value}]
-    incr trimmed
-  }
+  [$buffer findITerm A] connect $nearest
+  dict set taps $name buffer $buffer
 }
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
+set climbs 0
+for {set round 0} {$round < 6} {incr round} {
+  set moved 0
+  dict for {name tap} $taps {
+    if {[sram_clock_lead $tap fast] < $sram_lead} {
+      set input [[dict get $tap buffer] findITerm A]
+      set parent [clock_parent [$input getNet]]
+      if {$parent ne ""} {
+        $input disconnect
+        $input connect $parent
+        incr moved
+      }
+    }
+  }
+  incr climbs $moved
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  if {!$moved} {
+    break
+  }
+}
+foreach corner {fast slow} {
+  set leads [dict values [dict map {name tap} $taps {sram_clock_lead $tap $corner}]]
+  puts [format "pws clock: SRAM taps lead by %.0f to %.0f ps at the %s corner before trimming" \
+    [expr {1e12 * [tcl::mathfunc::min {*}$leads]}] [expr {1e12 * [tcl::mathfunc::max {*}$leads]}] $corner]
+}
+
+# An SRAM that leads by a whole trim step more than it needs at the fast
+# corner gets one more buffer ahead of its own, and again while that holds.
+# This keeps its lead at the slow corner near what the write paths can spare
+# and under the SRAM's clock to output delay, which the read paths need for
+# hold.
+set trimmed 0
+for {set round 0} {$round < 8} {incr round} {
+  set added 0
+  dict for {name tap} $taps {
+    if {[sram_clock_lead $tap fast] >= $sram_lead + $trim_step} {
+      set input [sta::find_pin "[[dict get $tap buffer] getName]/A"]
+      insert_buffer -buffer_cell [$tree_buffer getName] -load_pins [list $input] \
+        -buffer_name "[[dict get $tap buffer] getName]_delay_$round" -net_name "[[dict get $tap buffer] getName]_delay_$round" \
+        -location [lmap value [[dict get $tap buffer] getLocation] {ord::dbu_to_microns $value}]
+      incr added
+    }
+  }
+  incr trimmed $added
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  if {!$added} {
+    break
+  }
+}
+
 # SRAM clock leads
-puts "pws clock: SRAM branch of [dict size $channels] channel buffers, $trimmed of them behind a delay buffer, $delays delay buffers ahead of the tree"
+puts "pws clock: [dict size $taps] SRAM buffers on the register tree, $climbs moves up a level, $trimmed trim buffers"
 dict for {name tap} $taps {
   set fast_lead [sram_clock_lead $tap fast]
   puts [format "pws clock: %s leads its drivers by %.0f ps at the fast corner, %.0f ps at the slow" \

@@ -4,14 +4,33 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+# Routing layers only, drawn solid, so that the picture shows the wiring and
+# the macros rather than the cells' stipples.
+COLOURS = {
+    "M2": 0x3060ff, "M3": 0x30c030, "M4": 0xe03030, "M5": 0xf0a020,
+    "M6": 0x20c0e0, "M7": 0xd040d0, "M8": 0x909090, "M9": 0x606060,
+}
+
 
 def main(gds_path, layer_properties, png_path, width=1600):
     view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
+    view.set_config("background-color", "#000000")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
+    view.set_config("no-stipple", "true")
+    view.set_config("cell-box-visible", "false")
     view.load_layout(gds_path, True)
     view.load_layer_props(layer_properties)
+    layers = view.begin_layers()
+    while not layers.at_end():
+        node = layers.current().dup()
+        words = node.name.split()
+        node.visible = len(words) == 5 and words[3] in COLOURS and words[4] == "drawing"
+        if node.visible:
+            node.fill_color = COLOURS[words[3]]
+            node.frame_color = COLOURS[words[3]]
+        view.set_layer_properties(layers, node)
+        layers.next()
     view.max_hier()
     box = view.active_cellview().cell.dbbox()
     height = int(width * box.height() / box.width())

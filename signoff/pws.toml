@@ -2,10 +2,15 @@ include = "signoff/pws.limits.toml"
 design = "design.json"
 patience = 4
 
+# The final database is the ECO's, which copies the routed one when it has
+# nothing to repair. -D variant=base reads the routed one before the ECO.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/pws/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/pws/base/6_final.odb"
-gds = "build/flow/results/asap7/pws/base/6_final.gds"
+odb = "build/flow/results/asap7/pws/$variant/6_final.odb"
+gds = "build/flow/results/asap7/pws/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -36,5 +41,5 @@ reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each res
 
 [[allow]]
 what = "unread_input"
-names = ["ctl_awaddr[1:0]", "ctl_araddr[1:0]"]
+names = ["ctl_awaddr[0]", "ctl_awaddr[1]", "ctl_araddr[0]", "ctl_araddr[1]"]
 reason = "every register is a 32-bit word, so the byte offset within the word is not decoded"

@@ -1,0 +1,98 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Repair at global route, one corner a session, because with both corners
+# loaded OpenSTA mixes them in the divided clock's latency. The fast pass
+# repairs hold, the slow pass hold and then setup, and detailed routing
+# follows once on the result.
+set corner $::env(CORNERS)
+set odb_file [file join $::env(RESULTS_DIR) 5_1_grt.odb]
+read_db $odb_file
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(PWS_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+if {![grt::have_routes]} {
+  error "pws grt repair: $odb_file has no global routes"
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+puts [format "pws grt repair: %s corner before repair, setup %.1f ps, hold %.1f ps" $corner \
+  [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+
+# cells before repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# repair
+# Hold repair may also use the delay cells HB1xp67 to HB4xp67, which the
+# platform bars with the other *xp* cells.
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+if {$corner eq "slow"} {
+  repair_design_helper
+}
+unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
+repair_timing_helper -hold
+
+# The repair can leave an endpoint whose driver it cannot split, such as an
+# input port buffer with other loads. Delay cells go straight in front of
+# each such pin while it misses hold and keeps setup.
+set delay_cell HB4xp67_ASAP7_75t_R
+set mended 0
+foreach pin [all_registers -data_pins] {
+  for {set step 0} {$step < 4} {incr step} {
+    set hold_slack [get_property $pin slack_min]
+    set setup_slack [get_property $pin slack_max]
+    if {$hold_slack eq "" || $hold_slack eq "INF" || $hold_slack >= 0 || $setup_slack < 100} {
+      break
+    }
+    set name "hold_mend_$mended"
+    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name $name -net_name $name \
+      -location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] {ord::dbu_to_microns $value}]
+    estimate_parasitics -global_routing
+    incr mended
+  }
+}
+puts "pws grt repair: $mended delay cells put in front of hold endpoints that repair left"
+set_dont_use [get_lib_cells HB*xp67_ASAP7*]
+
+# Setup is repaired in functional operation only. With scan_en and test_mode
+# free, the scan enable and the reset bypass of test mode are timed at the
+# functional period into every flop, which no mode asks for.
+if {$corner eq "slow"} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing_helper -setup -skip_buffer_removal
+}
+
+# Only new, resized and moved cells move in legalization.
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+puts [format "pws grt repair: %s corner after repair, setup %.1f ps, hold %.1f ps, %d cells changed" $corner \
+  [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}] $changed]
+write_guides [file join $::env(RESULTS_DIR) route.guide]
+write_db $odb_file

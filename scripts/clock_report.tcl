@@ -1,0 +1,111 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+proc fail {message} {
+  puts "CLOCK FAIL: $message"
+  exit 1
+}
+
+set odb_file $::env(CLOCK_ODB)
+set spef_file [env_var_or_empty CLOCK_SPEF]
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+  fail "one corner at a time, not '$corner'"
+}
+foreach file [concat $odb_file $spef_file] {
+  if {![file exists $file]} {
+    fail "$file not found"
+  }
+}
+
+# design and parasitics
+read_db $odb_file
+set ::clock_tree_built 1
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+read_sdc $::env(CLOCK_SDC)
+if {$spef_file ne ""} {
+  read_spef $spef_file
+} else {
+  estimate_parasitics -placement
+}
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow sram_taps.tcl]
+sta::worst_slack_cmd max
+
+# register arrivals and their mean
+set arrivals {}
+foreach pin [get_pins -of_objects [all_registers -clock clk -cells] -filter "is_clock == 1"] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match fakeregfile* [get_property $cell ref_name]]} {
+    continue
+  }
+  set arrival [clock_arrival $pin $corner max]
+  if {$arrival eq ""} {
+    fail "no clock arrival at [get_full_name $pin]"
+  }
+  dict set arrivals [get_full_name $cell] $arrival
+}
+if {![dict size $arrivals]} {
+  fail "no register clocked by clk"
+}
+set values [dict values $arrivals]
+set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+puts [format "CLOCK %s: %d registers on clk, insertion %.1f ps mean, %.1f to %.1f ps" $corner [llength $values] \
+  [expr {1e12 * $mean}] [expr {1e12 * [tcl::mathfunc::min {*}$values]}] [expr {1e12 * [tcl::mathfunc::max {*}$values]}]]
+
+# port registers
+# Every register that an input port reaches or that drives an output port,
+# the test ports aside.
+set port_registers {}
+set inputs [get_ports -filter "direction == input && name !~ scan_* && name != test_mode && name != clk"]
+foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+  dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+foreach pin [get_fanin -to [get_ports -filter "direction == output && name !~ scan_*"] -startpoints_only -flat] {
+  if {[string first / [get_full_name $pin]] >= 0} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+set worst 0.0
+set worst_name ""
+set counted 0
+dict for {name unused} $port_registers {
+  if {[dict exists $arrivals $name]} {
+    incr counted
+    set offset [expr {abs([dict get $arrivals $name] - $mean)}]
+    if {$offset > $worst} {
+      set worst $offset
+      set worst_name $name
+    }
+  }
+}
+puts [format "CLOCK %s: %d port registers, worst %.1f ps from the mean (%s)" $corner $counted [expr {1e12 * $worst}] $worst_name]
+
+# SRAM leads
+set least ""
+set most ""
+dict for {name tap} [sram_taps] {
+  set lead [sram_clock_lead $tap $corner]
+  puts [format "CLOCK %s: %s leads its drivers by %.1f ps" $corner $name [expr {1e12 * $lead}]]
+  if {$least eq "" || $lead < $least} {
+    set least $lead
+  }
+  if {$most eq "" || $lead > $most} {
+    set most $lead
+  }
+}
+puts [format "CLOCK %s: SRAM leads %.1f to %.1f ps" $corner [expr {1e12 * $least}] [expr {1e12 * $most}]]
+
+# clock pin slew
+set worst_slew 0.0
+set slew_pin ""
+foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock == 1"] {
+  foreach edge {rise fall} {
+    set slew [get_property $pin slew_max_$edge]
+    if {$slew ne "" && $slew > $worst_slew} {
+      set worst_slew $slew
+      set slew_pin [get_full_name $pin]
+    }
+  }
+}
+puts [format "CLOCK %s: worst clock pin slew %.1f ps at %s" $corner $worst_slew $slew_pin]
