@@ -211,6 +211,14 @@ stopped takes effect only after the restart. The AXI master must be clocked by
 ``ctl_clk_out``, reset by ``ctl_rst_n``, and keep its valid outputs low while
 ``ctl_rst_n`` is low.
 
+At power-up the block's registers hold arbitrary values, and the clock can
+stop before the control domain has seen its reset. The block then holds the
+control domain in reset through the second ``ctl_clk_out`` edge after the
+restart (R+5), and the AXI outputs are undefined before the first one (R+3).
+The power-up sequence must therefore release ``rst_n`` first and keep
+``ctl_rst_n`` low at least through edge R+5, so that the AXI master is in reset
+while the port can show its power-up values.
+
 In the table, R is the first ``clk`` edge that samples ``rst_n`` high and Rc the
 first ``ctl_clk`` edge that samples ``ctl_rst_n`` high.
 
@@ -224,6 +232,8 @@ first ``ctl_clk`` edge that samples ``ctl_rst_n`` high.
      - The core runs.
    * - R+3
      - First rising edge of ``ctl_clk_out`` after a full reset. The control domain stays in reset for at least two more ``ctl_clk`` edges.
+   * - R+5
+     - Second rising edge of ``ctl_clk_out`` after a full reset. At power-up ``ctl_rst_n`` is still low here.
    * - R+4
      - Credits and completions are counted from this edge on. The shader cores may return their first credits here, and a credit at R+4 is counted.
    * - R+160

@@ -76,6 +76,9 @@ if {$repair eq "setup"} {
 } else {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
   repair_timing_helper -hold
+  set pws_parasitics {estimate_parasitics -global_routing}
+  source [file join [file dirname [info script]] hold_mend.tcl]
+  puts "pws eco: $mended delay cells put in front of hold endpoints that repair left"
 }
 
 # Only new, resized and moved cells move in legalization.

@@ -39,25 +39,8 @@ if {$corner eq "slow"} {
 unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
 repair_timing_helper -hold
 
-# The repair can leave an endpoint whose driver it cannot split, such as an
-# input port buffer with other loads. Delay cells go straight in front of
-# each such pin while it misses hold and keeps setup.
-set delay_cell HB4xp67_ASAP7_75t_R
-set mended 0
-foreach pin [all_registers -data_pins] {
-  for {set step 0} {$step < 4} {incr step} {
-    set hold_slack [get_property $pin slack_min]
-    set setup_slack [get_property $pin slack_max]
-    if {$hold_slack eq "" || $hold_slack eq "INF" || $hold_slack >= 0 || $setup_slack < 100} {
-      break
-    }
-    set name "hold_mend_$mended"
-    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name $name -net_name $name \
-      -location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] {ord::dbu_to_microns $value}]
-    estimate_parasitics -global_routing
-    incr mended
-  }
-}
+set pws_parasitics {estimate_parasitics -global_routing}
+source [file join [file dirname [info script]] hold_mend.tcl]
 puts "pws grt repair: $mended delay cells put in front of hold endpoints that repair left"
 set_dont_use [get_lib_cells HB*xp67_ASAP7*]
 

@@ -64,3 +64,22 @@ are given once global and detailed routing have run.
      - 0
      - not run
      - core 22,334
+   * - route-s9
+     - 9
+     - GDS, whole sign-off (FAIL)
+     - +2.5
+     - 0
+     - -63.1 (FF -43.7, shift FF -43.7)
+     - 0
+     - 0
+     - die 23,698 (1.758:1)
+   * - tree-s9
+     - 9
+     - clock tree, three builds
+     - -28.0
+     -
+     - FF -69.3
+     - not run
+     - not run
+     - die 23,788 (1.798:1)
+
