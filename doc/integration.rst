@@ -6,8 +6,7 @@ placed four times in the GPU. Every copy is the same layout and is integrated
 from the views below, which ``make views`` writes from the final database of
 the block. The behaviour at the ports is specified in *Pixel wave scheduler
 interface*, and the budgets are derived in *Pixel wave scheduler
-specification*. Figures that only the final run can give are marked "figure
-from the final run" and must be filled in from it.
+specification*. The figures of the layout come from run *final-s9*.
 
 Views
 -----
@@ -51,7 +50,7 @@ into ``VIEWS_DIR``. The views are not kept in the repository. The cell is named
 Outline and pins
 ----------------
 
-The outline is a figure from the final run and is given by the SIZE of the
+The outline is 206.82 x 115.02 um (run *final-s9*), the SIZE of the
 abstract. Signals route on M2 to M7 inside the block, and M8 and M9 carry only
 the power grid. The top must not route over the block on any layer.
 
@@ -96,7 +95,11 @@ The specification limits static IR drop to 3% of the supply on each rail, with
 every SRAM taken at 3 mW. Sign-off computes the drop at the typical corner,
 where 3% of 0.70 V is 21 mV. The drops of the levels add, so the limit is
 shared between the block, measured from its M9 pins, and the GPU's grid above
-them.
+them. The block alone drops 22.2 mV on VDD and 21.2 mV on VSS in run
+*final-s9*, at the warp table SRAM of core 0, so it leaves the GPU's grid no
+share. The check counts 167.6 mW in the 21 SRAMs, the specification's 3 mW
+each on top of their Liberty power at the workload's activity, and 188.1 mW in
+all. This is an open item of the block.
 
 .. list-table:: Static IR drop per rail
    :header-rows: 1
@@ -108,16 +111,15 @@ them.
    * - Limit, whole path from the GPU's supply to the cells
      - 21
      - 21
-   * - Block, from its M9 pins (sign-off)
-     - figure from the final run
-     - figure from the final run
+   * - Block, from its M9 pins (sign-off of run *final-s9*)
+     - 22.2
+     - 21.2
    * - Left to the GPU's grid above each copy
-     - 21 less the block's share
-     - 21 less the block's share
+     - none
+     - none
 
-Each copy draws its own current. The SRAMs take 63 mW, and the cells are
-estimated at 30 mW until the workload run measures them, which gives about
-133 mA per rail and copy (estimate).
+Each copy draws its own current, 188.1 mW at the workload's activity in run
+*final-s9*, or about 269 mA per rail at 0.70 V.
 
 Clocks
 ------
@@ -143,15 +145,15 @@ described under Resets.
    * - Figure
      - SS
      - FF
-   * - Mean arrival of ``clk`` at the port registers (ps)
-     - figure from the final run
-     - figure from the final run
-   * - Insertion of ``clk`` in the model, min and max (ps)
-     - figure from the final run
-     - figure from the final run
-   * - ``clk`` to ``ctl_clk_out`` (ps)
-     - figure from the final run
-     - figure from the final run
+   * - Mean arrival of ``clk`` at the registers (ps)
+     - 412.4
+     - 270.8
+   * - Insertion of ``clk`` at the registers, earliest and latest (ps)
+     - 395 to 509
+     - 252 to 347
+   * - ``clk`` to ``ctl_clk_out`` in the model, at 4 fF (ps)
+     - 347
+     - 231
 
 Timing model
 ------------
@@ -298,7 +300,7 @@ timed against ``ctl_clk_out`` at its pin. The minimum delay of every port is 0.
 In ``shift`` every port has 3 ns in and out against a 10 ns ``clk``. With the
 timing model the top's own analysis takes the place of the budgets. They hold as
 given when the top's registers at a copy's ports are clocked at that copy's mean
-clock arrival, a figure from the final run (see Clocks).
+clock arrival, 412.4 ps at SS and 270.8 ps at FF in run *final-s9* (see Clocks).
 
 Estimates and open figures
 --------------------------
@@ -311,13 +313,13 @@ Estimates and open figures
      - Status
    * - SRAM timing in the models
      - Estimate, from the kit's typical view without the sign-off derate
-   * - Cell power (30 mW) and current per rail (133 mA)
-     - Estimate until the workload run
+   * - Power (188.1 mW) and current per rail (269 mA)
+     - From the workload on the final netlist at the typical corner, with the SRAMs' typical-only Liberty
    * - Block share of the IR-drop limit
-     - Figure from the final run
+     - From the sign-off of run *final-s9*, which misses the limit on its own
    * - Outline
-     - Figure from the final run
+     - 206.82 x 115.02 um, from run *final-s9*
    * - Mean clock arrival, insertion and ``clk`` to ``ctl_clk_out``
-     - Figure from the final run
+     - From run *final-s9* (sign-off, ``make clock-report`` and the models)
    * - Port budgets, clock periods, pin order and layers
      - Fixed by the specification and the interface

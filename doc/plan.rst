@@ -427,6 +427,11 @@ height h solves
 and the core's sides are then rounded to whole steps of 0.54 um (two rows, or
 ten sites). For the estimate this gives a die of about 200.9 x 111.6 um. The
 outline is fixed at RTL freeze from the measured cell area, by the same rule.
+RTL freeze is at commit aab8645. The synthesized cells then take 6,693.9 um2
+with every flop as its scan flop, and with the macros' 4,962.5 um2 the rule
+gives a core of 202.50 x 110.70 um and a die of 206.82 x 115.02 um (23,788
+um2, 1.798:1), which the floorplan reproduces from the netlist (run
+*final-s9*).
 
 The 569 south pins fit easily along 199 um. On one track each they would take
 20.5 um on M3 (0.036 um pitch), 27.3 um on M5 (0.048 um) or 36.4 um on M7
@@ -829,10 +834,13 @@ The counts per unit were taken before the warp timeout fix, which changed only
      - 7.9% of cells after placement (3,863 of 48,796)
    * - Core area (um2) and outline (um)
      - 21,891, 198.7 x 110.2 (estimate)
-     - 22,334, 199.80 x 111.78
-   * - Die area (um2)
+     - 22,417, 202.50 x 110.70 at RTL freeze (22,334, 199.80 x 111.78 in run *place-s9*)
+   * - Die area (um2) and outline (um)
+     - at most 23,800, 1.8:1
+     - 23,788, 206.82 x 115.02, 1.798:1 at RTL freeze (23,698, 204.12 x 116.10 in run *place-s9*)
+   * - Standard-cell area at RTL freeze (um2)
      -
-     - 23,698, 204.12 x 116.10
+     - 6,693.9 with every flop as its scan flop, and 4,962.5 of macros (run *final-s9*)
    * - Flops per scan chain
      -
      - 660 or 661 (7,926 flops in 12 chains)

@@ -4,11 +4,11 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# Routing layers only, drawn solid, so that the picture shows the wiring and
-# the macros rather than the cells' stipples.
+# Signal layers only, drawn solid, so that the picture shows the wiring and
+# the macros rather than the cells' stipples and the M8 and M9 grid.
 COLOURS = {
     "M2": 0x3060ff, "M3": 0x30c030, "M4": 0xe03030, "M5": 0xf0a020,
-    "M6": 0x20c0e0, "M7": 0xd040d0, "M8": 0x909090, "M9": 0x606060,
+    "M6": 0x20c0e0, "M7": 0xd040d0,
 }
 
 
