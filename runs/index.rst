@@ -82,4 +82,12 @@ are given once global and detailed routing have run.
      - not run
      - not run
      - die 23,788 (1.798:1)
-
+   * - final-s9
+     - 9
+     - GDS, whole sign-off (FAIL)
+     - +5.9
+     - 0
+     - +14.2 (FF -6.0 on 2 endpoints)
+     - 0
+     - 0
+     - die 23,788 (1.798:1)
