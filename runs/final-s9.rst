@@ -136,5 +136,14 @@ Causes
   specification's 3 mW each added to 104.6 mW that their Liberty gives at the
   workload's activity.
 
-Not run on this database: the hand-off views, the bus plan and the latency
-check on the final netlist.
+Hand-off on this database: ``make views`` wrote the GDS, the LEF abstract
+(CLASS BLOCK, SIZE 206.82 BY 115.02, 705 signal pins and the two supplies),
+Liberty at SS and FF, the netlist, SPEF and the SDC of each mode in about 3
+minutes, and ``make check-pins`` passed on the LEF (569 south pins in the
+interface's order on M5 and M7, 136 west pins on M4 and M6, none north or
+east). ``make bus-plan`` wrote ``doc/bus_plan.rst`` from this database and its
+SPEF: every segment meets setup at both corners, the stamp path by +5.9 ps at
+SS, and the latencies hold with the planned stations.
+
+Not run on this database: the latency check on the final netlist, which runs
+on the RTL only.
