@@ -136,6 +136,31 @@ Causes
   specification's 3 mW each added to 104.6 mW that their Liberty gives at the
   workload's activity.
 
+ECO
+---
+
+``make eco`` then ran on the final database with ``NUM_CORES=10``. Its first
+pass, hold at FF in a session with that corner alone, read -12.8 ps on the
+flow's constraints, added and resized 149 cells and repaired hold to +7.0 ps.
+Its detailed routing stopped once with DRT-1231 at
+``u_arbiter.disp_data[92]/D`` and ran again after the script removed that
+net's wires, but the second run ended after 64 iterations with 161
+violations::
+
+   [INFO DRT-0199]   Number of violations = 161.
+   [INFO DRT-0198] Complete detail routing.
+
+159 of them are M1 and M2 spacing between the outputs of clock gates (the
+field and count gates of ``pws_resident``, ``u_stamp_in.buffer_clk``,
+``u_lane_xbar.pack_clk``) and VSS, and 2 are shorts. The second pass found
+no hold miss at SS, and the third, setup at SS, found -2.1 ps and the five
+slew misses and changed 6 cells. Its routing was stopped, since the database
+it starts from is not clean, and the ECO's database is not used. The final
+database of this run is the one before the ECO. Why the clock gates' output
+nets were routed again is not yet known; the script routes again every net
+on a cell that it changed or moved, and the ECO's first step is to find which
+cell that was.
+
 Hand-off on this database: ``make views`` wrote the GDS, the LEF abstract
 (CLASS BLOCK, SIZE 206.82 BY 115.02, 705 signal pins and the two supplies),
 Liberty at SS and FF, the netlist, SPEF and the SDC of each mode in about 3

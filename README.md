@@ -27,7 +27,7 @@ The design is **not signed off**. The full-size block has been taken from RTL to
 | DRC and LVS | no class of error beyond a stock block's | pass; router 0 violations | `final-s9` sign-off (f84bdee) |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL (listed misses, and stale rows of the pending list at the time of the run) | `final-s9` (f84bdee) |
 
-`make signoff` from a clean checkout was started at commit 334a2fc. It reached detailed routing with the same floorplan, SRAM taps and repair figures as run `final-s9` and was then stopped to give the ECO its memory, so no complete `make signoff` run exists yet. The ECO stage (`make eco`) is recorded in `runs/final-s9.rst`.
+`make signoff` from a clean checkout was started at commit 334a2fc. It reached detailed routing with the same floorplan, SRAM taps and repair figures as run `final-s9` and was then stopped to give the ECO its memory, so no complete `make signoff` run exists yet. The ECO stage (`make eco`) ran on the final database of `final-s9` and repaired hold at FF to +7.0 ps, but its detailed routing ended with 161 spacing violations at clock gate outputs, so the figures above are those of the database before the ECO (`runs/final-s9.rst`). Until the ECO routes clean, `make signoff` reads a database that fails DRC, and `signoff run signoff/pws.toml -D variant=base` reads the one before it.
 
 The latencies are measured on the RTL with the bench's internal-event build (`scripts/check_latency.sh`); on the final netlist only the pin-level bench runs of the sign-off's gate-level simulation cover them, which pass.
 
