@@ -109,6 +109,15 @@ outline goals.
      -
      - -4.0
 
+A second whole run on the same database, after the pending list was
+rewritten, gave::
+
+   SIGNOFF FAIL pws (not signed off): 24 passed; failed: record; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It was run with ``--record``, which wrote ``runs/signoff.csv``. The record
+check then failed only on its own pending row, which that file answers, and
+the row is removed. The figures of the four open checks are those above.
+
 Clock figures from ``make clock-report`` on the final database with its SPEF:
 insertion 443.5 ps at SS and 290.6 ps at FF (mean over the 7,928 registers),
 SRAM leads 82.4 to 149.1 ps at SS and 47.2 to 78.7 ps at FF.

@@ -25,7 +25,7 @@ The design is **not signed off**. The full-size block has been taken from RTL to
 | port registers | within 5% of the period of the mean arrival | 58.6 ps at SS against 55.6 (3 of 591 port registers) | `final-s9` sign-off (f84bdee) |
 | scan | 12 chains, shift through every chain | 12 chains of 660 or 661 flops shifted on the final netlist, no wrong bit | `make check-scan` on `6_final.v` (f84bdee) |
 | DRC and LVS | no class of error beyond a stock block's | pass; router 0 violations | `final-s9` sign-off (f84bdee) |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (listed misses, and stale rows of the pending list at the time of the run) | `final-s9` (f84bdee) |
+| sign-off | SIGNOFF PASS | not signed off: 24 checks pass, ir, slack, clocks and electrical are open with their misses listed, and record failed only on its own pending row, which the run's `--record` made stale and which is now removed | `final-s9`, second sign-off run (98d29de) |
 
 `make signoff` from a clean checkout was started at commit 334a2fc. It reached detailed routing with the same floorplan, SRAM taps and repair figures as run `final-s9` and was then stopped to give the ECO its memory, so no complete `make signoff` run exists yet. The ECO stage (`make eco`) ran on the final database of `final-s9` and repaired hold at FF to +7.0 ps, but its detailed routing ended with 161 spacing violations at clock gate outputs, so the figures above are those of the database before the ECO (`runs/final-s9.rst`). Until the ECO routes clean, `make signoff` reads a database that fails DRC, and `signoff run signoff/pws.toml -D variant=base` reads the one before it.
 
