@@ -165,10 +165,13 @@ field and count gates of ``pws_resident``, ``u_stamp_in.buffer_clk``,
 no hold miss at SS, and the third, setup at SS, found -2.1 ps and the five
 slew misses and changed 6 cells. Its routing was stopped, since the database
 it starts from is not clean, and the ECO's database is not used. The final
-database of this run is the one before the ECO. Why the clock gates' output
-nets were routed again is not yet known; the script routes again every net
-on a cell that it changed or moved, and the ECO's first step is to find which
-cell that was.
+database of this run is the one before the ECO. A comparison of the two databases shows
+149 new HB4xp67 delay cells and no moved or resized cell, so the script
+marked only the 298 nets of the new cells. The violations lie on clock gate
+output nets, which it did not mark, so the router changed wires it was not
+asked to route. Whether the new delay cells, which belong to the *xp* cells
+that the platform otherwise bars, crowd the pin access next to the clock
+gates is the first question for the next run.
 
 Hand-off on this database: ``make views`` wrote the GDS, the LEF abstract
 (CLASS BLOCK, SIZE 206.82 BY 115.02, 705 signal pins and the two supplies),
