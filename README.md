@@ -8,7 +8,7 @@ The routed block at `SLOTS` = 9, die 206.82 x 115.02 um, signal layers M2 to M7 
 
 ## Status
 
-The design is **not signed off**. The full-size block has been taken from RTL to a routed database and GDS, and the whole `signoff run signoff/pws.toml` has run on it (`runs/final-s9.rst`). Setup is met in both modes at every corner, DRC, LVS, equivalence, gate-level simulation, coverage, mutants, antennas and the outline goals pass, and `signoff/pending` lists what is still open with its figure: hold at FF (-6.0 ps on two endpoints), five data pins over the slew limit, the port-register spread and the clock pin slew of two gated leaves, the static IR drop (3.17%), and the run record. RTL freeze is declared below.
+The design is **not signed off**. The full-size block has been taken from RTL to a routed database and GDS, and the whole `signoff run signoff/pws.toml` has run on it (`runs/final-s9.rst`). Setup is met in both modes at every corner, DRC, LVS, equivalence, gate-level simulation, coverage, mutants and the outline goals pass (antenna is not applicable, since ASAP7 has no antenna rules), and `signoff/pending` lists what is still open with its figure: hold at FF (-6.0 ps on two endpoints), five data pins over the slew limit, the port-register spread and the clock pin slew of two gated leaves, and the static IR drop (3.17%). RTL freeze is declared below.
 
 | target | required | measured | run (commit) |
 |---|---|---|---|
