@@ -169,9 +169,16 @@ database of this run is the one before the ECO. A comparison of the two database
 149 new HB4xp67 delay cells and no moved or resized cell, so the script
 marked only the 298 nets of the new cells. The violations lie on clock gate
 output nets, which it did not mark, so the router changed wires it was not
-asked to route. Whether the new delay cells, which belong to the *xp* cells
-that the platform otherwise bars, crowd the pin access next to the clock
-gates is the first question for the next run.
+asked to route. The pass was run once more with the delay cells barred, so that
+hold repair used BUFx2 (151 cells). Its routing went the same way: the
+first attempt fell from 401 to 192 violations in two iterations and stopped
+with DRT-1231 at ``u_arbiter.disp_data[92]/D``, and the second attempt, after
+the script removed the wires of ``g_lane[1].u_staging_lane.read_data[28]``,
+stayed at 197 violations and was stopped. The delay cells are therefore not
+the cause. In both runs the router was converging until DRT-1231, and the
+attempt that follows it does not converge, so the retry after DRT-1231 is
+what the next run must change, for example by removing the wires of every
+marked net and keeping the global routes, as the tool notes describe.
 
 Hand-off on this database: ``make views`` wrote the GDS, the LEF abstract
 (CLASS BLOCK, SIZE 206.82 BY 115.02, 705 signal pins and the two supplies),
