@@ -77,6 +77,7 @@ if {$repair eq "setup"} {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
   repair_timing_helper -hold
   set pws_parasitics {estimate_parasitics -global_routing}
+set pws_hold_margin 0
   source [file join [file dirname [info script]] hold_mend.tcl]
   puts "pws eco: $mended delay cells put in front of hold endpoints that repair left"
 }
@@ -127,6 +128,19 @@ dict for {name net} $touched {
 puts "pws eco: [llength $changed] cells changed or moved, [dict size $touched] nets to route again"
 global_route -end_incremental
 
+# The router rips up and reroutes every net with a non-default rule when it
+# reads a routed block, and on run final-s9 left 161 spacing violations on
+# the clock nets that it was never asked to route. The tree's wires already
+# keep its double spacing, so untouched nets lose the rule before routing.
+set released 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr released
+  }
+}
+puts "pws eco: $released untouched nets routed under a non-default rule keep their wires"
+
 # detailed route
 # A routed block can stop the router with DRT-1231 on a pin of a net that was
 # not touched. That net loses its wires as well, and the router runs again.
@@ -155,9 +169,22 @@ if {$failed} {
   error "pws eco: detailed routing failed $attempt times"
 }
 if {[repair_antennas]} {
+  utl::teeStringBegin
   detailed_route {*}$route_args
+  set log [utl::teeStringEnd]
 }
 check_antennas
+
+# A database that the router left with violations must never reach sign-off.
+set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+if {![llength $counts]} {
+  error "pws eco: no violation count in the router's output"
+}
+set violations [lindex $counts end]
+if {$violations} {
+  error "pws eco: detailed routing left $violations violations ([lindex $route_args 1])"
+}
+puts "pws eco: detailed routing clean"
 
 # fill
 filler_placement $::env(FILL_CELLS)
