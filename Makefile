@@ -36,8 +36,9 @@ cts:
 # Global route, then repair at one corner a session, then detailed route.
 route:
 	$(ORFS) $(RESULTS)/5_1_grt.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair_fast CORNERS=fast
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair_slow CORNERS=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair_fast CORNERS=fast
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_report_slow CORNERS=slow PWS_GRT_REPORT=1
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final:
@@ -111,6 +112,7 @@ clock-report-bad:
 # project checks, models and sign-off
 -include scripts/checks.mk
 -include scripts/views.mk
+-include scripts/picture.mk
 
 SIGNOFF_OUT ?= build/signoff
 PLACED_GP = $(RESULTS)/3_3_place_gp.odb
@@ -124,7 +126,7 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan-bad ODB=$(PLACED_GP)
 	signoff run signoff/pws.toml --early $(PLACED_GP) --out $(SIGNOFF_OUT)/early
 	$(MAKE) --no-print-directory check-latency check-latency-bad check-gating-bad check-xstate check-xstate-bad
-	$(MAKE) --no-print-directory clock-report-bad
+	$(MAKE) --no-print-directory clock-report-bad picture-bad
 	$(MAKE) --no-print-directory check-vt check-vt-bad VT_ODB=$(PLACED_GP)
 
 model:
@@ -145,5 +147,6 @@ final-checks:
 		BUS_ODB=$(FINAL)/6_final.odb BUS_SPEF=$(FINAL)/6_final.spef
 	$(MAKE) --no-print-directory clock-report ODB=$(FINAL)/6_final.odb CLOCK_SPEF=$(FINAL)/6_final.spef CLOCK_CORNER=slow
 	$(MAKE) --no-print-directory clock-report ODB=$(FINAL)/6_final.odb CLOCK_SPEF=$(FINAL)/6_final.spef CLOCK_CORNER=fast
+	$(MAKE) --no-print-directory clock-report ODB=$(FINAL)/6_final.odb CLOCK_SPEF=$(FINAL)/6_final.spef CLOCK_CORNER=typ
 	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(FINAL)
 	$(MAKE) --no-print-directory check-pins

@@ -1,12 +1,14 @@
 set block [ord::get_db_block]
 
 # Leaves stretched over the core
-# The builder can leave a leaf net with its flops spread over much of the
-# core, whose clock slew then passes the 60 ps limit at the typical corner.
-# Such a leaf is cut by location into parts of at most 40 um, and each part
+# The builder can leave a leaf net with its flops spread well beyond its
+# cluster diameter. On run final-s9 two leaves behind the field gates of
+# pws_resident, 20 flops over 37 um, reached 102 ps of clock slew at the
+# typical corner after routing, where the limit is 60. Such a leaf is cut by
+# location into parts of at most 25 um along its long side, and each part
 # beyond the first gets a copy of the leaf buffer on the same input net, so
 # no flop gains a buffer level.
-set span_limit [ord::microns_to_dbu 40.0]
+set span_limit [ord::microns_to_dbu 25.0]
 set leaves {}
 foreach net [$block getNets] {
   set driver ""
@@ -36,33 +38,44 @@ foreach net [$block getNets] {
   set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   if {$sequential && max($span_x, $span_y) > $span_limit} {
-    lappend leaves [list $net $driver $loads [expr {$span_x >= $span_y ? 0 : 1}] [expr {max($span_x, $span_y)}]]
+    lappend leaves [list $net $driver $loads [expr {$span_x >= $span_y ? 0 : 1}]]
   }
 }
 
 set copies 0
 foreach leaf $leaves {
-  lassign $leaf net driver loads axis span
-  set parts [expr {int(ceil(double($span) / $span_limit))}]
+  lassign $leaf net driver loads axis
   set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
-  set size [expr {int(ceil(double([llength $sorted]) / $parts))}]
   set driver_position [lindex [$driver getLocation] $axis]
 
-  # The part nearest the leaf buffer keeps it.
+  # Flops are taken in order along the long side, and a part closes before
+  # the flop that would stretch it beyond the limit. The part nearest the
+  # leaf buffer keeps it.
   set groups {}
+  set group {}
+  set start ""
+  foreach entry $sorted {
+    if {$start ne "" && [lindex $entry 1] - $start > $span_limit} {
+      lappend groups $group
+      set group {}
+      set start ""
+    }
+    if {$start eq ""} {
+      set start [lindex $entry 1]
+    }
+    lappend group $entry
+  }
+  lappend groups $group
   set nearest 0
   set best ""
-  for {set part 0} {$part < $parts} {incr part} {
-    set group [lrange $sorted [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
-    if {![llength $group]} {
-      continue
-    }
+  set index 0
+  foreach group $groups {
     set centre [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2}]
     if {$best eq "" || abs($centre - $driver_position) < $best} {
       set best [expr {abs($centre - $driver_position)}]
-      set nearest [llength $groups]
+      set nearest $index
     }
-    lappend groups [lmap entry $group {lindex $entry 0}]
+    incr index
   }
 
   set index 0
@@ -79,7 +92,8 @@ foreach leaf $leaves {
       [$copy findITerm Y] connect $copy_net
       set x 0
       set y 0
-      foreach iterm $group {
+      foreach entry $group {
+        set iterm [lindex $entry 0]
         $iterm disconnect
         $iterm connect $copy_net
         lassign [[$iterm getInst] getLocation] load_x load_y
@@ -137,4 +151,4 @@ foreach net [$block getNets] {
   }
 }
 set ::clock_leaf_changes [expr {$copies + $moves}]
-puts "pws clock: [llength $leaves] leaf nets over 40 um cut, $copies leaf buffers added, $moves moved to their flops"
+puts "pws clock: [llength $leaves] leaf nets over 25 um cut, $copies leaf buffers added, $moves moved to their flops"

@@ -24,6 +24,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# typical, for the clock report's clock pin slew only
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
 # Adders go to abc with the rest of the logic, not to the stock FAx1 and HAxp5
@@ -53,6 +55,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PWS_FLOW)/post_global_place.tcl
 export HOLD_SLACK_MARGIN = 10
+# Extracted slew came out up to 13% above the global-route estimate on the
+# pins near the 320 ps limit of run final-s9, so repair aims 20% below it.
+export SLEW_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # clock tree

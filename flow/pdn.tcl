@@ -25,8 +25,13 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs
-# Their VDD and VSS are M4 rails across the macro, reached from the core
-# grid's M5 straps that pass over it.
+# Their VDD and VSS are M4 rails across the 8.4 um wide macro. With the core
+# grid's M5 pitch of 5.4 um only one or two straps of each net cross it, and
+# on run final-s9 the warp table of core 0 dropped 22 mV, against 10 mV at
+# the worst standard cell. M5 straps at 2.16 um over each SRAM give each M4
+# rail four vias a net and join the core grid's M6.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeregfile_64x64 fakeregfile_128x64} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

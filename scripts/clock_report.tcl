@@ -53,28 +53,50 @@ set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 puts [format "CLOCK %s: %d registers on clk, insertion %.1f ps mean, %.1f to %.1f ps" $corner [llength $values] \
   [expr {1e12 * $mean}] [expr {1e12 * [tcl::mathfunc::min {*}$values]}] [expr {1e12 * [tcl::mathfunc::max {*}$values]}]]
 
-# port registers
+# port registers by interface
 # Every register that an input port reaches or that drives an output port,
-# the test ports aside.
+# the test ports aside, under the prefix of its first port (stamp, cmp,
+# fence, disp and the reset).
 set port_registers {}
-set inputs [get_ports -filter "direction == input && name !~ scan_* && name != test_mode && name != clk"]
-foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-  dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+foreach port [get_ports -filter "direction == input && name !~ scan_* && name != test_mode && name != clk"] {
+  regexp {^([a-z]+)} [get_name $port] -> interface
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $port_registers $name]} {
+      dict set port_registers $name $interface
+    }
+  }
 }
-foreach pin [get_fanin -to [get_ports -filter "direction == output && name !~ scan_*"] -startpoints_only -flat] {
-  if {[string first / [get_full_name $pin]] >= 0} {
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+foreach port [get_ports -filter "direction == output && name !~ scan_*"] {
+  regexp {^([a-z]+)} [get_name $port] -> interface
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    if {[string first / [get_full_name $pin]] >= 0} {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {![dict exists $port_registers $name]} {
+        dict set port_registers $name $interface
+      }
+    }
+  }
+}
+set offsets {}
+dict for {name interface} $port_registers {
+  if {[dict exists $arrivals $name]} {
+    dict lappend offsets $interface [list [expr {[dict get $arrivals $name] - $mean}] $name]
   }
 }
 set worst 0.0
 set worst_name ""
 set counted 0
-dict for {name unused} $port_registers {
-  if {[dict exists $arrivals $name]} {
-    incr counted
-    set offset [expr {abs([dict get $arrivals $name] - $mean)}]
-    if {$offset > $worst} {
-      set worst $offset
+dict for {interface entries} $offsets {
+  set sorted [lsort -real -index 0 $entries]
+  lassign [lindex $sorted 0] early early_name
+  lassign [lindex $sorted end] late late_name
+  puts [format "CLOCK %s: %s port registers, %d on clk, %+.1f to %+.1f ps from the mean, spread %.1f ps" $corner $interface \
+    [llength $entries] [expr {1e12 * $early}] [expr {1e12 * $late}] [expr {1e12 * ($late - $early)}]]
+  incr counted [llength $entries]
+  foreach {offset name} [list $early $early_name $late $late_name] {
+    if {abs($offset) > $worst} {
+      set worst [expr {abs($offset)}]
       set worst_name $name
     }
   }
