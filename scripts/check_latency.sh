@@ -6,6 +6,11 @@ design=${DESIGN:-design.json}
 work=${LATENCY_WORK:-build/checks/latency}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cell_model=${LATENCY_CELLS:-$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
+cell_dir=${LATENCY_CELL_DIR:-$flow_home/platforms/asap7/verilog/stdcell}
+netlist=${LATENCY_NETLIST:-}
+jobs=${LATENCY_JOBS:-4}
+build_limit=${LATENCY_BUILD_TIMEOUT:-1800}
+run_limit=${LATENCY_RUN_TIMEOUT:-300}
 log=${LATENCY_LOG:-}
 
 fail() {
@@ -18,17 +23,21 @@ if [[ -z $log ]]; then
   command -v verilator >/dev/null || fail "verilator not found"
   command -v python3 >/dev/null || fail "python3 not found"
   [[ -f $design ]] || fail "$design not found"
-  [[ -f $cell_model ]] || fail "cell model $cell_model not found"
+  if [[ -n $netlist ]]; then
+    [[ -f $netlist ]] || fail "netlist $netlist not found"
+  else
+    [[ -f $cell_model ]] || fail "cell model $cell_model not found"
+  fi
   mkdir -p "$work"
 
   # sources, macro models and bench from the design description
-  mapfile -t sources < <(python3 - "$design" <<'EOF'
+  mapfile -t sources < <(python3 - "$design" "${netlist:+netlist}" <<'EOF'
 import json, sys
 design = json.load(open(sys.argv[1]))
 bench = design["bench"]
 for name in design["macros"]:
     print(f"model/macro/{name}.sv")
-for path in design["files"] + bench["files"]:
+for path in ([] if sys.argv[2] else design["files"]) + bench["files"]:
     print(path)
 print("--top-module", bench["top"], sep="\n")
 print("--timescale", bench["timescale"], sep="\n")
@@ -47,18 +56,73 @@ EOF
     [[ $item == *.sv && ! -f $item ]] && fail "$item not found"
   done
 
+  # gate netlist in place of the RTL
+  # the kit models only the RVT cells. Every Vt has the same function, so the
+  # LVT and SLVT masters are read as their RVT twins in a copy of the netlist.
+  if [[ -n $netlist ]]; then
+    cells=()
+    for name in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020; do
+      cells+=("$cell_dir/asap7sc7p5t_$name.v")
+    done
+    cells+=("$cell_dir/empty.v")
+    for file in "${cells[@]}"; do
+      [[ -f $file ]] || fail "cell model $file not found"
+    done
+    sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' "$netlist" > "$work/netlist_rvt.v"
+
+    # The clock tree has no delay in this simulation, so the bench's drives and
+    # samples at a clock edge race the leaf clocks of the netlist. A wrapper
+    # moves every pin but the clocks 50 ps after the edge to avoid this.
+    python3 - "$design" "$work/netlist_rvt.v" "$work/netlist_pins.v" <<'EOF' || exit 1
+import json, re, sys
+design_file, netlist_file, pins_file = sys.argv[1:]
+top = json.load(open(design_file))["top"]
+text = open(netlist_file).read()
+
+header = re.search(rf'^module {top}\s*\(([^;]*)\);', text, re.M)
+if not header:
+    sys.exit(f"LATENCY FAIL: no module {top} in {netlist_file}")
+names = [name.strip() for name in header.group(1).split(',')]
+ports = re.findall(r'^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;', text[header.end():], re.M)
+if sorted(names) != sorted(name for _, _, name in ports):
+    sys.exit(f"LATENCY FAIL: the port declarations of {top} in {netlist_file} do not match its port list")
+open(netlist_file, 'w').write(text[:header.start()] + f'module {top}_gates (' + text[header.start():].split('(', 1)[1])
+
+connections = []
+with open(pins_file, 'w') as pins:
+    pins.write(f'`timescale 1ns/1ps\nmodule {top} ({", ".join(names)});\n')
+    for direction, width, name in ports:
+        pins.write(f'  {direction} {width}{name};\n')
+        if 'clk' in name:
+            connections.append(f'.{name}({name})')
+            continue
+        pins.write(f'  wire {width}{name}_gates;\n')
+        if direction == 'input':
+            pins.write(f'  assign #0.05 {name}_gates = {name};\n')
+        else:
+            pins.write(f'  assign #0.05 {name} = {name}_gates;\n')
+        connections.append(f'.{name}({name}_gates)')
+    pins.write(f'  {top}_gates gates ({", ".join(connections)});\nendmodule\n')
+EOF
+    sources=("$work/netlist_rvt.v" "$work/netlist_pins.v" "${sources[@]}")
+    options=(-Wno-SPECIFYIGN)
+  else
+    cells=("$cell_model")
+    options=(+define+PWS_INTERNAL_EVENTS)
+  fi
+
   # build
-  # the kit's cell model serves for the clock gates, since Verilator skips its
-  # specify blocks. The testbench's initial process is one coroutine of about
-  # 20 MB of C++, which builds in about a minute at -O0 and takes over 20
-  # minutes at -O1 or -Os, so every object is built at -O0.
+  # in the RTL build the kit's cell model serves for the clock gates, since
+  # Verilator skips its specify blocks. The testbench's initial process is one
+  # coroutine of about 20 MB of C++, which builds in about a minute at -O0 and
+  # takes over 20 minutes at -O1 or -Os, so every object is built at -O0.
   # PWS_INTERNAL_EVENTS lets the bench read the ready queues, the grant register
-  # and the slot clocks, which exist by name only in this RTL build.
+  # and the slot clocks, which exist by name only in the RTL.
   rm -rf "$work/obj"
-  if ! timeout 1800 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
-       -Mdir "$work/obj" -o bench +define+PWS_INTERNAL_EVENTS \
+  if ! timeout "$build_limit" verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
+       -Mdir "$work/obj" -o bench "${options[@]}" \
        -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-       "$cell_model" "${sources[@]}" > "$work/build.log" 2>&1; then
+       "${cells[@]}" "${sources[@]}" > "$work/build.log" 2>&1; then
     tail -40 "$work/build.log"
     fail "verilator could not build the bench, see $work/build.log"
   fi
@@ -66,7 +130,7 @@ EOF
   # run
   log=$work/latency.log
   status=0
-  timeout 300 "$work/obj/bench" +test=latency > "$log" 2>&1 || status=$?
+  timeout "$run_limit" "$work/obj/bench" +test=latency > "$log" 2>&1 || status=$?
   [[ $status -eq 0 ]] || { tail -20 "$log"; fail "bench ended with status $status"; }
 fi
 
@@ -97,6 +161,9 @@ while IFS= read -r line; do
   else
     fail "unparsed line in $log: $line"
   fi
+  if [[ -n $netlist && ( $path == queue || $path == grant ) ]]; then
+    fail "$path latency in $log, which only a build with PWS_INTERNAL_EVENTS prints"
+  fi
   [[ -z ${figure[$path]:-} ]] || fail "$path latency printed twice in $log"
   figure[$path]=${BASH_REMATCH[1]}
 done < <(grep '^latency:' "$log" || true)
@@ -113,6 +180,8 @@ declare -A title=(
 
 failures=0
 paths=(stamp queue grant credit completion)
+# a netlist keeps only the pins
+[[ -z $netlist ]] || paths=(stamp credit completion)
 for path in "${paths[@]}"; do
   value=${figure[$path]:-}
   if [[ -z $value ]]; then

@@ -11,6 +11,7 @@ VT_ODB ?= $(CHECK_RESULTS)/3_place.odb
 VT_LIMIT ?= 28
 
 LATENCY_WORK ?= $(CHECK_WORK)/latency
+LATENCY_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 
 SCAN_ODB ?= $(CHECK_RESULTS)/3_place.odb
 SCAN_CHAINS ?= $(CHECK_RESULTS)/scan_chains.txt
@@ -27,9 +28,9 @@ BUS_DOC ?= doc/bus_plan.rst
 BUS_PLACED_ODB ?= $(CHECK_RESULTS)/3_place.odb
 
 .PHONY: checks check-xstate check-xstate-bad check-vt check-vt-bad check-latency check-latency-bad \
-	check-scan check-scan-bad bus-plan bus-plan-bad check-gating-bad
+	check-latency-netlist check-latency-netlist-bad check-scan check-scan-bad bus-plan bus-plan-bad check-gating-bad
 
-checks: check-xstate check-vt check-latency check-scan bus-plan
+checks: check-xstate check-vt check-latency check-latency-netlist check-scan bus-plan
 
 # four-state reset
 check-xstate:
@@ -71,6 +72,33 @@ check-latency-bad:
 	grep "grant to first beat .* missing" $(LATENCY_WORK)-bad/grant_missing.log
 	! LATENCY_LOG=tests/cases/checks/latency_bench_fail.log scripts/check_latency.sh > $(LATENCY_WORK)-bad/bench_fail.log 2>&1
 	grep "^LATENCY FAIL: the bench did not pass" $(LATENCY_WORK)-bad/bench_fail.log
+
+# the pin latencies on a gate netlist
+check-latency-netlist:
+	LATENCY_NETLIST=$(LATENCY_NETLIST) LATENCY_WORK=$(LATENCY_WORK)-netlist FLOW_HOME=$(FLOW_HOME) \
+		scripts/check_latency.sh
+
+# The netlist mode must fail on a saved log with a figure over its limit, on a
+# missing netlist, on a netlist cut short and on a netlist whose dispatch
+# valid register always loads 1.
+check-latency-netlist-bad:
+	mkdir -p $(LATENCY_WORK)-netlist-bad
+	! LATENCY_NETLIST=$(LATENCY_NETLIST) LATENCY_LOG=tests/cases/checks/latency_netlist_over.log \
+		scripts/check_latency.sh > $(LATENCY_WORK)-netlist-bad/over.log 2>&1
+	grep "credit to first beat .* over" $(LATENCY_WORK)-netlist-bad/over.log
+	! LATENCY_NETLIST=$(LATENCY_WORK)-netlist-bad/missing.v LATENCY_WORK=$(LATENCY_WORK)-netlist-bad/missing \
+		scripts/check_latency.sh > $(LATENCY_WORK)-netlist-bad/missing.log 2>&1
+	grep "^LATENCY FAIL: netlist .* not found" $(LATENCY_WORK)-netlist-bad/missing.log
+	head -n 1000 $(LATENCY_NETLIST) > $(LATENCY_WORK)-netlist-bad/cut.v
+	! LATENCY_NETLIST=$(LATENCY_WORK)-netlist-bad/cut.v LATENCY_WORK=$(LATENCY_WORK)-netlist-bad/cut FLOW_HOME=$(FLOW_HOME) \
+		scripts/check_latency.sh > $(LATENCY_WORK)-netlist-bad/cut.log 2>&1
+	grep "^LATENCY FAIL: verilator could not build the bench" $(LATENCY_WORK)-netlist-bad/cut.log
+	sed -f tests/cases/checks/latency_disp_valid_stuck.sed $(LATENCY_NETLIST) > $(LATENCY_WORK)-netlist-bad/stuck.v
+	! cmp -s $(LATENCY_NETLIST) $(LATENCY_WORK)-netlist-bad/stuck.v
+	! LATENCY_NETLIST=$(LATENCY_WORK)-netlist-bad/stuck.v LATENCY_WORK=$(LATENCY_WORK)-netlist-bad/stuck FLOW_HOME=$(FLOW_HOME) \
+		scripts/check_latency.sh > $(LATENCY_WORK)-netlist-bad/stuck.log 2>&1
+	grep -m1 "^BENCH FAIL .* without a credit" $(LATENCY_WORK)-netlist-bad/stuck/latency.log
+	grep "^LATENCY FAIL: the bench did not pass" $(LATENCY_WORK)-netlist-bad/stuck.log
 
 # The clock gating check in the latency run must fail on a slot table whose
 # count clock gate of core 0 is always open.
