@@ -36,9 +36,10 @@ cts:
 # Global route, then repair at one corner a session, then detailed route.
 route:
 	$(ORFS) $(RESULTS)/5_1_grt.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair_slow CORNERS=slow
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair_fast CORNERS=fast
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_report_slow CORNERS=slow PWS_GRT_REPORT=1
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair_fast CORNERS=fast PWS_GRT_PASS=fast
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair_slow CORNERS=slow PWS_GRT_PASS=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair_margin CORNERS=fast PWS_GRT_PASS=margin
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_report_slow CORNERS=slow PWS_GRT_PASS=report
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final:

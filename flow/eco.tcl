@@ -77,7 +77,7 @@ if {$repair eq "setup"} {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
   repair_timing_helper -hold
   set pws_parasitics {estimate_parasitics -global_routing}
-set pws_hold_margin 0
+  set pws_hold_margin 0
   source [file join [file dirname [info script]] hold_mend.tcl]
   puts "pws eco: $mended delay cells put in front of hold endpoints that repair left"
 }

@@ -3,13 +3,13 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 # Repair at global route, one corner a session, because with both corners
-# loaded OpenSTA mixes them in the divided clock's latency. The slow pass
-# repairs slew, hold and setup, the fast pass hold after it, and a last slow
-# session only reports. The fast pass comes last because on run final-s9 the
-# slow pass's repairs took rst_n into the core reset sampler from +10 ps to
-# -22 ps of hold at FF after the fast pass had met it.
+# loaded OpenSTA mixes them in the divided clock's latency. PWS_GRT_PASS
+# names the pass: hold at the fast corner, then slew, hold and setup at the
+# slow corner, then delay cells for the hold margin at the fast corner, and
+# a last slow session that only reports.
 set corner $::env(CORNERS)
-set report_only [expr {[env_var_or_empty PWS_GRT_REPORT] eq "1"}]
+set pass $::env(PWS_GRT_PASS)
+set setup_file [file join $::env(RESULTS_DIR) grt_setup_slow.txt]
 set odb_file [file join $::env(RESULTS_DIR) 5_1_grt.odb]
 read_db $odb_file
 set block [ord::get_db_block]
@@ -25,7 +25,7 @@ estimate_parasitics -global_routing
 puts [format "pws grt repair: %s corner before repair, setup %.1f ps, hold %.1f ps" $corner \
   [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
-if {$report_only} {
+if {$pass eq "report"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   puts [format "pws grt repair: %s corner in functional operation, setup %.1f ps, %d slew and %d capacitance violations" \
     $corner [expr {1e12 * [sta::worst_slack_cmd max]}] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
@@ -43,28 +43,55 @@ foreach inst [$block getInsts] {
 # platform bars with the other *xp* cells.
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-if {$corner eq "slow"} {
+unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
+set pws_parasitics {estimate_parasitics -global_routing}
+if {$pass eq "slow"} {
   repair_design_helper
 }
-# On run final-s9 the extracted hold slack at FF came out up to 19.7 ps
-# below the global-route estimate (1% of endpoints by 9.5 ps or more), so
-# the fast pass repairs hold to a margin of 20 ps.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
-if {$corner eq "fast"} {
-  set ::env(HOLD_SLACK_MARGIN) 20
+if {$pass in {fast slow}} {
+  repair_timing_helper -hold
+  set pws_hold_margin 0
+  source [file join [file dirname [info script]] hold_mend.tcl]
+  puts "pws grt repair: $mended delay cells put in front of hold endpoints that repair left"
 }
-repair_timing_helper -hold
 
-set pws_parasitics {estimate_parasitics -global_routing}
-set pws_hold_margin [expr {$corner eq "fast" ? 20 : 0}]
-source [file join [file dirname [info script]] hold_mend.tcl]
-puts "pws grt repair: $mended delay cells put in front of hold endpoints that repair left"
+# margin
+# On run final-s9 the extracted hold slack at FF came out up to 19.7 ps below
+# the global-route estimate (1% of endpoints by 9.5 ps or more), and the slow
+# pass had taken rst_n into the reset sampler from +10 to -22 ps. A blanket
+# margin of 20 ps in repair_timing strung HB4xp67 cells, 110 ps each at SS,
+# into paths that then missed setup by 259 ps (run close-s9). Delay cells
+# therefore go in front of each endpoint below 20 ps at FF only as far as its
+# setup slack at SS, written by the slow pass, allows.
+if {$pass eq "margin"} {
+  if {![file exists $setup_file]} {
+    error "pws grt repair: $setup_file not found"
+  }
+  set pws_setup_slack {}
+  set stream [open $setup_file]
+  while {[gets $stream line] >= 0} {
+    dict set pws_setup_slack [lindex $line 0] [lindex $line 1]
+  }
+  close $stream
+  set pws_hold_margin 20
+
+  # insert_buffer legalizes each delay cell on the placer's grid, which this
+  # session has not built yet (SIGFPE in Opendp::pointOffMacro without it).
+  detailed_placement
+  source [file join [file dirname [info script]] hold_mend.tcl]
+  puts "pws grt repair: $mended delay cells put in front of hold endpoints under 20 ps"
+
+  # An endpoint whose setup at SS allows no delay cell on its pin, such as a
+  # crossbar register with short and long paths into one gate, goes back to
+  # repair_timing, which can delay the short branch alone.
+  repair_timing_helper -hold
+}
 set_dont_use [get_lib_cells HB*xp67_ASAP7*]
 
 # Setup is repaired in functional operation only. With scan_en and test_mode
 # free, the scan enable and the reset bypass of test mode are timed at the
 # functional period into every flop, which no mode asks for.
-if {$corner eq "slow"} {
+if {$pass eq "slow"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing_helper -setup -skip_buffer_removal
 }
@@ -96,3 +123,15 @@ puts [format "pws grt repair: %s corner after repair, setup %.1f ps, hold %.1f p
   [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}] $changed]
 write_guides [file join $::env(RESULTS_DIR) route.guide]
 write_db $odb_file
+
+# setup slack of every register input in functional operation, for the margin pass
+if {$pass eq "slow"} {
+  set stream [open $setup_file w]
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF"} {
+      puts $stream "[get_full_name $pin] $slack"
+    }
+  }
+  close $stream
+}
