@@ -254,6 +254,14 @@ that closes the warp or from the timeout expiry, because earlier stamps of a
 warp wait for it by design. Every path keeps at least one spare cycle, which is
 left for a further bus station if the routed bus plan needs one.
 
+The three pin-level figures (closing stamp to first beat, credit to first beat,
+completion to fence) are measured again on the final routed netlist by
+``make check-latency-netlist``, which ``make final-checks`` runs. The stamp to
+ready-queue write and grant to first beat figures can be observed only as
+internal events of the RTL, so on the netlists they rest on the RTL
+measurement and on the sign-off's equivalence checks between the RTL and the
+netlists.
+
 Clocks, resets and test
 -----------------------
 
