@@ -91,3 +91,39 @@ are given once global and detailed routing have run.
      - 0
      - 0
      - die 23,788 (1.798:1)
+   * - eco-s9 (ECO on final-s9)
+     - 9
+     - ECO hold pass, GDS, drc and routing
+     -
+     -
+     - FF +7.3 (flow constraints)
+     - 0
+     - 0
+     - die 23,788 (1.798:1)
+   * - ports-s9
+     - 9
+     - clock tree of final-s9, four port-register attempts
+     -
+     -
+     -
+     - not run
+     - not run
+     - die 23,788 (1.798:1)
+   * - close-s9
+     - 9
+     - GDS, sign-off ir, clocks, electrical, slack
+     - -243.5
+     - -2,575
+     - +7.7 (FF), +3.6 (shift FF)
+     - 0
+     - 0
+     - die 23,788 (1.798:1)
+   * - grt-s9 (repair passes from the tree of close-s9)
+     - 9
+     - global route
+     - -2.2
+     -
+     - FF +10.3
+     - 0
+     - not run
+     - die 23,788 (1.798:1)
