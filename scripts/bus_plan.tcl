@@ -263,6 +263,24 @@ proc db_term {pin} {
 # shortest routed distance from the driver, and the layer of each step
 proc net_routes {net driver} {
   set edges [wire_graph $net]
+
+  # The router may pass a net through one of its own pins, so the nodes on a
+  # pin are joined as the pin joins them.
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set inside {}
+    foreach node [dict keys $edges] {
+      lassign $node x y level
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        lappend inside $node
+      }
+    }
+    set first [lindex $inside 0]
+    foreach node [lrange $inside 1 end] {
+      dict lappend edges $first [list $node 0 [lindex $node 2]]
+      dict lappend edges $node [list $first 0 [lindex $first 2]]
+    }
+  }
   set sources [pin_nodes $edges [[db_term $driver] getBBox]]
   if {![llength $sources]} {
     fail "net [$net getName] has no wire on its driver [get_full_name $driver]"
