@@ -45,19 +45,23 @@ route:
 final:
 	$(ORFS) finish
 
-# The ECO repairs hold at the fast and then the slow corner, and setup and
-# slew at the slow corner last, each in a session of one corner. Its result
-# is the fill stage of its own variant, from which the stock final report and
-# GDS follow. A pass without violations copies its input unchanged.
+# The ECO repairs setup and slew at the slow corner first, then hold at the
+# slow and the fast corner, each in a session of one corner. Hold comes last
+# because the setup pass of run rel-s9, which ran after the hold passes,
+# met the slew margin by resizing HB4xp67 hold cells to BUFx2, and hold at FF
+# then missed by 20 ps on two scan paths. Its
+# result is the fill stage of its own variant, from which the stock final
+# report and GDS follow. A pass without violations copies its input unchanged.
 ECO_RESULTS = $(abspath $(WORK))/results/asap7/pws/eco
 ECO = $(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+ECO_INPUT ?= $(RESULTS)/6_final.odb
 
 eco:
-	$(ECO) CORNERS=fast PWS_ECO_REPAIR=hold RUN_LOG_NAME_STEM=7_1_eco_hold_fast \
-		PWS_ECO_ODB=$(RESULTS)/6_final.odb PWS_ECO_OUTPUT=7_1_eco_hold_fast.odb
+	$(ECO) CORNERS=slow PWS_ECO_REPAIR=setup RUN_LOG_NAME_STEM=7_1_eco_setup \
+		PWS_ECO_ODB=$(ECO_INPUT) PWS_ECO_OUTPUT=7_1_eco_setup.odb
 	$(ECO) CORNERS=slow PWS_ECO_REPAIR=hold RUN_LOG_NAME_STEM=7_2_eco_hold_slow \
-		PWS_ECO_ODB=$(ECO_RESULTS)/7_1_eco_hold_fast.odb PWS_ECO_OUTPUT=7_2_eco_hold_slow.odb
-	$(ECO) CORNERS=slow PWS_ECO_REPAIR=setup RUN_LOG_NAME_STEM=7_3_eco_setup \
+		PWS_ECO_ODB=$(ECO_RESULTS)/7_1_eco_setup.odb PWS_ECO_OUTPUT=7_2_eco_hold_slow.odb
+	$(ECO) CORNERS=fast PWS_ECO_REPAIR=hold RUN_LOG_NAME_STEM=7_3_eco_hold_fast \
 		PWS_ECO_ODB=$(ECO_RESULTS)/7_2_eco_hold_slow.odb PWS_ECO_OUTPUT=6_1_fill.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
