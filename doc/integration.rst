@@ -6,7 +6,8 @@ placed four times in the GPU. Every copy is the same layout and is integrated
 from the views below, which ``make views`` writes from the final database of
 the block. The behaviour at the ports is specified in *Pixel wave scheduler
 interface*, and the budgets are derived in *Pixel wave scheduler
-specification*. The figures of the layout come from run *final-s9*.
+specification*. The figures of the layout come from run *rel-s9*, the database of
+release 1.0.
 
 Views
 -----
@@ -50,7 +51,7 @@ into ``VIEWS_DIR``. The views are not kept in the repository. The cell is named
 Outline and pins
 ----------------
 
-The outline is 206.82 x 115.02 um (run *final-s9*), the SIZE of the
+The outline is 206.82 x 115.02 um (run *rel-s9*), the SIZE of the
 abstract. Signals route on M2 to M7 inside the block, and M8 and M9 carry only
 the power grid. The top must not route over the block on any layer.
 
@@ -95,11 +96,13 @@ The specification limits static IR drop to 3% of the supply on each rail, with
 every SRAM taken at 3 mW. Sign-off computes the drop at the typical corner,
 where 3% of 0.70 V is 21 mV. The drops of the levels add, so the limit is
 shared between the block, measured from its M9 pins, and the GPU's grid above
-them. The block alone drops 22.2 mV on VDD and 21.2 mV on VSS in run
-*final-s9*, at the warp table SRAM of core 0, so it leaves the GPU's grid no
-share. The check counts 167.6 mW in the 21 SRAMs, the specification's 3 mW
-each on top of their Liberty power at the workload's activity, and 188.1 mW in
-all. This is an open item of the block.
+them. The block alone drops 14.2 mV on VDD and 14.9 mV on VSS in run
+*rel-s9*, at the staging SRAMs of lane 3, and leaves the GPU's grid at least
+6.1 mV. The check counts each SRAM at its Liberty power at the workload's
+activity with the specification's 3 mW on top (167.6 mW for the 21 SRAMs in
+run *final-s9*), which is above the 63 mW that the specification takes, and
+188.5 mW in all. The SRAM power rests on the kit's typical-only views and is
+an estimate.
 
 .. list-table:: Static IR drop per rail
    :header-rows: 1
@@ -111,15 +114,15 @@ all. This is an open item of the block.
    * - Limit, whole path from the GPU's supply to the cells
      - 21
      - 21
-   * - Block, from its M9 pins (sign-off of run *final-s9*)
-     - 22.2
-     - 21.2
+   * - Block, from its M9 pins (sign-off of run *rel-s9*)
+     - 14.2
+     - 14.9
    * - Left to the GPU's grid above each copy
-     - none
-     - none
+     - 6.8
+     - 6.1
 
-Each copy draws its own current, 188.1 mW at the workload's activity in run
-*final-s9*, or about 269 mA per rail at 0.70 V.
+Each copy draws its own current, 188.5 mW at the workload's activity in run
+*rel-s9*, or about 269 mA per rail at 0.70 V.
 
 Clocks
 ------
@@ -146,14 +149,14 @@ described under Resets.
      - SS
      - FF
    * - Mean arrival of ``clk`` at the registers (ps)
-     - 412.4
-     - 270.8
+     - 389.8
+     - 252.6
    * - Insertion of ``clk`` at the registers, earliest and latest (ps)
-     - 395 to 509
-     - 252 to 347
+     - 365 to 503
+     - 226 to 345
    * - ``clk`` to ``ctl_clk_out`` in the model, at 4 fF (ps)
-     - 347
-     - 231
+     - 336
+     - 221
 
 Timing model
 ------------
@@ -300,7 +303,48 @@ timed against ``ctl_clk_out`` at its pin. The minimum delay of every port is 0.
 In ``shift`` every port has 3 ns in and out against a 10 ns ``clk``. With the
 timing model the top's own analysis takes the place of the budgets. They hold as
 given when the top's registers at a copy's ports are clocked at that copy's mean
-clock arrival, 412.4 ps at SS and 270.8 ps at FF in run *final-s9* (see Clocks).
+clock arrival, 389.8 ps at SS and 252.6 ps at FF in run *rel-s9* (see Clocks).
+
+The block's own port registers do not all sit at that mean. The specification
+holds them within 55.6 ps of it, and in run *rel-s9* they miss that limit,
+which is an open item of the block. The budgets still hold as given, because
+the block's sign-off times every port against its budget with the real
+arrival of its register, and those checks pass at every corner. A late
+register spends part of the block's side of the budget on clock, so an output
+of ``disp_*`` keeps less slack inside the block than its neighbours.
+
+.. list-table:: Port registers of ``clk`` against the mean arrival, run *rel-s9* (ps)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Interface
+     - SS
+     - TT
+     - FF
+   * - ``stamp_*``
+     - +23.4 to +62.0
+     - +19.2 to +55.6
+     - +16.8 to +52.3
+   * - ``cmp_*``
+     - +32.5 to +35.2
+     - +28.0 to +30.5
+     - +25.8 to +28.5
+   * - ``fence_*``
+     - +25.6 to +45.1
+     - +20.3 to +41.0
+     - +17.2 to +38.8
+   * - ``disp_*``
+     - +3.1 to +82.5
+     - +0.9 to +76.6
+     - -0.3 to +73.5
+   * - ``rst_n``
+     - +39.8 to +40.4
+     - +35.9 to +36.4
+     - +33.6 to +34.2
+
+These figures come from ``make clock-report`` on the run's database and SPEF,
+whose set of port registers is close to the sign-off's but not the same (681
+registers on ``clk`` against the sign-off's 588).
 
 Estimates and open figures
 --------------------------
@@ -313,13 +357,15 @@ Estimates and open figures
      - Status
    * - SRAM timing in the models
      - Estimate, from the kit's typical view without the sign-off derate
-   * - Power (188.1 mW) and current per rail (269 mA)
+   * - Power (188.5 mW) and current per rail (269 mA)
      - From the workload on the final netlist at the typical corner, with the SRAMs' typical-only Liberty
    * - Block share of the IR-drop limit
-     - From the sign-off of run *final-s9*, which misses the limit on its own
+     - From the sign-off of run *rel-s9*, with the SRAM power an estimate
    * - Outline
-     - 206.82 x 115.02 um, from run *final-s9*
-   * - Mean clock arrival, insertion and ``clk`` to ``ctl_clk_out``
-     - From run *final-s9* (sign-off, ``make clock-report`` and the models)
+     - 206.82 x 115.02 um, from run *rel-s9*
+   * - Mean clock arrival, insertion, port-register offsets and ``clk`` to ``ctl_clk_out``
+     - From run *rel-s9* (sign-off, ``make clock-report`` and the models)
+   * - Hold inside the block
+     - Missed by 20.0 ps at FF on two scan endpoints in run *rel-s9*, an open item of the block
    * - Port budgets, clock periods, pin order and layers
      - Fixed by the specification and the interface

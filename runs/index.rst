@@ -127,3 +127,21 @@ are given once global and detailed routing have run.
      - 0
      - not run
      - die 23,788 (1.798:1)
+   * - rel-s9 (release 1.0, make signoff)
+     - 9
+     - GDS after ECO, whole sign-off (FAIL)
+     - +0.3
+     - 0
+     - +16.1 (FF -20.0 on 2 scan endpoints)
+     - 0
+     - 0
+     - die 23,788 (1.798:1)
+   * - eco2-s9 (ECO, new order, on rel-s9)
+     - 9
+     - ECO, GDS, sign-off slack, drc, routing
+     - +0.3
+     - 0
+     - +16.1 (FF +10.0)
+     - 0
+     - 0
+     - die 23,788 (1.798:1)
