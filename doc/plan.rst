@@ -575,7 +575,11 @@ enters over the whole area. The grid is:
    * - M5
      - 0.12
      - 5.4
-     - Vertical straps, also over the macros, where they meet the macros' M4 supply rails
+     - Vertical straps over the logic
+   * - M5 over the SRAMs
+     - 0.12
+     - 2.16
+     - Vertical straps of a macro grid over each SRAM and its halo, joined to the macro's M4 supply rails and to the M6 straps
    * - M6
      - 0.288
      - 5.4
@@ -594,7 +598,11 @@ enters over the whole area. The grid is:
      - Vertical straps, brought out as the block's supply pins
 
 Each pitch holds one VDD and one VSS strap. The straps take about 7% of the M5
-tracks, 13% of M6 and 12% of M7.
+tracks, 13% of M6 and 12% of M7. Over an SRAM the M5 straps take about 18% of
+the tracks. At a 5.4 um pitch only one or two straps of each net crossed an
+8.4 um wide SRAM, and the warp table of core 0 dropped 22.2 mV (3.17%) in run
+*final-s9*; with the 2.16 um macro grid the worst drop is 14.9 mV (2.14%), at
+the staging SRAMs of lane 3 (run *rel-s9*).
 
 Budgets
 -------
@@ -770,8 +778,10 @@ resistances and are estimates for the sign-off run to confirm.
      - 9.2
 
 The logic column takes the cell current as 2.5 uA/um2 over the area outside the
-macros. The macro column is the larger because each SRAM draws its 4.3 mA
-through the one or two M5 straps of each net that cross it.
+macros. The macro column is the larger because each SRAM draws its current
+through the M5 straps that cross it. The sign-off counts the SRAMs at their
+Liberty power with the 3 mW on top, far above these estimates, and measures
+2.03% on VDD and 2.14% on VSS in run *rel-s9*.
 
 Cells
 ~~~~~
