@@ -1,7 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 WORK ?= build/flow
 CONFIG ?= flow/config.mk
-NUM_CORES ?= 4
+# Detailed routing and repair give different databases at different thread
+# counts, so every release run uses this count.
+NUM_CORES ?= 8
 ODB ?=
 
 # The platform sets DONT_USE_CELLS itself, so only the command line can add
@@ -101,13 +103,15 @@ check-floorplan-bad:
 		> $(WORK)/tests/wrong_layer.log 2>&1
 	grep "FAIL: MAX_ROUTING_LAYER" $(WORK)/tests/wrong_layer.log
 
-# clock tree figures at one corner, from placement estimates or a SPEF
+# clock tree figures at one corner, from placement estimates, global routes
+# (CLOCK_GRT=1) or a SPEF
 CLOCK_CORNER ?= slow
 CLOCK_SPEF ?=
+CLOCK_GRT ?= 0
 clock-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(CLOCK_CORNER) \
 		CORNERS=$(CLOCK_CORNER) CLOCK_ODB=$(abspath $(ODB)) CLOCK_SDC=$(CURDIR)/flow/modes/func.sdc \
-		CLOCK_SPEF=$(if $(CLOCK_SPEF),$(abspath $(CLOCK_SPEF)))
+		CLOCK_SPEF=$(if $(CLOCK_SPEF),$(abspath $(CLOCK_SPEF))) CLOCK_GRT=$(CLOCK_GRT)
 
 clock-report-bad:
 	mkdir -p $(WORK)/tests

@@ -15,6 +15,8 @@ source [file join [file dirname [info script]] clock_leaves.tcl]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] sram_taps.tcl]
+source [file join [file dirname [info script]] gate_balance.tcl]
 source [file join [file dirname [info script]] sram_clock.tcl]
 
 # Port delays count from the built tree's mean arrival, so the SDC is read

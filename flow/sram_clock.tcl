@@ -27,9 +27,10 @@ set taps [sram_taps]
 # SRAM taps on the register tree
 # Each SRAM has a buffer of its own beside its pins, since the two clock pins
 # of one SRAM are all that a buffer can drive within the clock slew limit.
-# The buffer takes its clock from the register tree, at the nearest net two
-# buffer levels above the flops, and moves up the tree one level at a time
-# while the SRAM leads its drivers by less than it needs at the fast corner.
+# The buffer takes its clock from the register tree through a feed buffer, at
+# the nearest net two buffer levels above the flops, and the feed moves up
+# the tree one level at a time while the SRAM leads its drivers by less than
+# it needs at the fast corner.
 # Its lead is then made of the tree's own buffers, so it follows the tree
 # from corner to corner, and the tree keeps its own insertion delay.
 proc clock_buffer {inst} {
@@ -71,6 +72,16 @@ proc clock_level {net} {
   }
   dict set clock_levels [$net getName] $level
   return $level
+}
+
+# where the buffer driving a clock net stands
+proc clock_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  error "pws clock: [$net getName] has no driver"
 }
 
 # the net that feeds the buffer driving a clock net, or nothing at the root
@@ -123,22 +134,37 @@ dict for {name tap} $taps {
       set nearest $net
     }
   }
-  [$buffer findITerm A] connect $nearest
+
+  # The wire from the tree to the SRAM is driven by a feed buffer that
+  # stands beside the driver of the tapped net, so the tree net carries one
+  # short branch. In run rel-s9 the taps' own wires on the upper nets made
+  # the ungated register tree 78 ps later at the slow corner than the gated
+  # branches, which put every port register late.
+  set feed [odb::dbInst_create $block $tree_buffer "sram_clock_feed_[$inst getId]"]
+  set feed_net [odb::dbNet_create $block "sram_clock_feed_[$inst getId]"]
+  $feed_net setSigType CLOCK
+  [$feed findITerm Y] connect $feed_net
+  [$buffer findITerm A] connect $feed_net
+  [$feed findITerm A] connect $nearest
+  $feed setLocation {*}[clock_driver_location $nearest]
+  $feed setPlacementStatus PLACED
   dict set taps $name buffer $buffer
+  dict set taps $name feed $feed
 }
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
 set climbs 0
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   set moved 0
   dict for {name tap} $taps {
     if {[sram_clock_lead $tap fast] < $sram_lead} {
-      set input [[dict get $tap buffer] findITerm A]
+      set input [[dict get $tap feed] findITerm A]
       set parent [clock_parent [$input getNet]]
       if {$parent ne ""} {
         $input disconnect
         $input connect $parent
+        [dict get $tap feed] setLocation {*}[clock_driver_location $parent]
         incr moved
       }
     }

@@ -16,6 +16,12 @@ proc clock_arrival {pin corner side} {
   return $found
 }
 
+# A register's latency at one corner, midway between its earliest and latest
+# arrival, as the sign-off's port budgets take it.
+proc register_latency {pin corner} {
+  return [expr {([clock_arrival $pin $corner min] + [clock_arrival $pin $corner max]) / 2}]
+}
+
 # flops that drive each SRAM
 proc sram_taps {} {
   set taps {}

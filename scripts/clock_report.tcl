@@ -26,39 +26,55 @@ set_wire_rc -clock -layer M5
 read_sdc $::env(CLOCK_SDC)
 if {$spef_file ne ""} {
   read_spef $spef_file
+} elseif {[env_var_equals CLOCK_GRT 1]} {
+  source $::env(FASTROUTE_TCL)
+  if {![grt::have_routes]} {
+    fail "$odb_file has no global routes"
+  }
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow sram_taps.tcl]
 sta::worst_slack_cmd max
 
-# register arrivals and their mean
+# register latencies and their mean
+# Each register counts midway between its earliest and latest arrival, and
+# the SRAMs and clock gates are left out, as in the sign-off's port budgets.
 set arrivals {}
 foreach pin [get_pins -of_objects [all_registers -clock clk -cells] -filter "is_clock == 1"] {
   set cell [get_cells -of_objects $pin]
-  if {[string match fakeregfile* [get_property $cell ref_name]]} {
+  if {[string match fakeregfile* [get_property $cell ref_name]] || [string match ICG* [get_property $cell ref_name]]} {
     continue
   }
-  set arrival [clock_arrival $pin $corner max]
-  if {$arrival eq ""} {
+  if {[clock_arrival $pin $corner min] eq "" || [clock_arrival $pin $corner max] eq ""} {
     fail "no clock arrival at [get_full_name $pin]"
   }
-  dict set arrivals [get_full_name $cell] $arrival
+  dict set arrivals [get_full_name $cell] [register_latency $pin $corner]
 }
 if {![dict size $arrivals]} {
   fail "no register clocked by clk"
 }
 set values [dict values $arrivals]
 set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-puts [format "CLOCK %s: %d registers on clk, insertion %.1f ps mean, %.1f to %.1f ps" $corner [llength $values] \
+puts [format "CLOCK %s: %d registers on clk, latency %.1f ps mean, %.1f to %.1f ps" $corner [llength $values] \
   [expr {1e12 * $mean}] [expr {1e12 * [tcl::mathfunc::min {*}$values]}] [expr {1e12 * [tcl::mathfunc::max {*}$values]}]]
+
+# The port delays count from the SDC helper's mean, so a report on another
+# basis would aim the tree at the wrong point.
+set sdc_mean [expr {[mean_clock_arrival clk] * 1e-12}]
+puts [format "CLOCK %s: mean_clock_arrival gives %.1f ps" $corner [expr {1e12 * $sdc_mean}]]
+if {abs($sdc_mean - $mean) > 0.1e-12} {
+  fail [format "the mean of %.1f ps differs from mean_clock_arrival's %.1f ps" [expr {1e12 * $mean}] [expr {1e12 * $sdc_mean}]]
+}
 
 # port registers by interface
 # Every register that an input port reaches or that drives an output port,
 # the test ports aside, under the prefix of its first port (stamp, cmp,
-# fence, disp and the reset).
+# fence, disp and the reset). The control ports are timed from ctl_clk_out
+# and their registers are on ctl_clk.
 set port_registers {}
-foreach port [get_ports -filter "direction == input && name !~ scan_* && name != test_mode && name != clk"] {
+foreach port [get_ports -filter "direction == input && name !~ scan_* && name !~ ctl_* && name != test_mode && name != clk"] {
   regexp {^([a-z]+)} [get_name $port] -> interface
   foreach pin [get_fanout -from $port -endpoints_only -flat] {
     set name [get_full_name [get_cells -of_objects $pin]]
@@ -67,7 +83,7 @@ foreach port [get_ports -filter "direction == input && name !~ scan_* && name !=
     }
   }
 }
-foreach port [get_ports -filter "direction == output && name !~ scan_*"] {
+foreach port [get_ports -filter "direction == output && name !~ scan_* && name !~ ctl_*"] {
   regexp {^([a-z]+)} [get_name $port] -> interface
   foreach pin [get_fanin -to $port -startpoints_only -flat] {
     if {[string first / [get_full_name $pin]] >= 0} {
