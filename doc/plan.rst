@@ -662,8 +662,9 @@ The station at the macros reaches the SRAM pins within 40 um, well inside the
 Ports
 ~~~~~
 
-Port budgets are external delays, measured from the mean clock arrival at the
-port registers. Every input is driven by BUFx4_ASAP7_75t_R and every output
+Port budgets are external delays, measured from the mean clock arrival of all
+registers, and every port register must arrive within 5% of the period
+(55.6 ps) of that mean at every corner. Every input is driven by BUFx4_ASAP7_75t_R and every output
 drives 4 fF. The AXI ports, including ``ctl_rst_n``, are timed against
 ``ctl_clk_out`` at its pin, whose period is 2.222 ns. What is left inside the
 block is the period less the uncertainty, the external delay and the flop's
@@ -714,6 +715,32 @@ inside paths are a pin buffer and a few microns of wire, so every port has more
 than 400 ps of margin. The budgets fix instead the placement of the port
 registers, which must sit by their pins.
 
+Clock tree
+~~~~~~~~~~
+
+The tree builder builds the ``clk`` tree on the flops and clock gates, with
+the SRAM clock pins held out, and leaves of at most 20 flops over 35 um. The
+flow's clock scripts then finish it in this order.
+
+1. Leaves whose flops spread over more than 25 um are cut into parts of at
+   most 25 um, each with a copy of the leaf buffer on the same input net,
+   which keeps the clock pin slew under the 60 ps limit at TT.
+2. The 15 clock gates of ``clk`` take delay buffers (BUFx24 and BUFx4f) on
+   their clock inputs until the registers behind each gate arrive 20 ps
+   after the ungated register tree at SS, with placement parasitics. The
+   divider's gate is left as built.
+3. The SRAMs are hung on the ungated register tree (see below).
+
+No port register is behind a clock gate, so all 572 port registers of
+``clk`` sit on the ungated register tree, which holds 3,302 of the 7,928
+registers. The builder left the gated branches within 13 ps of the ungated
+tree, and the SRAM taps, each wire from a tapped net to its SRAM, had made
+the ungated tree 78 ps later than the gated branches, which put every port
+register after the mean (run *ports5-s9*). Each tap is therefore driven by a feed buffer
+beside the tapped net's driver. The 20 ps lag of the gated branches moves
+the mean of all registers about 12 ps later, towards the late end of the
+port registers, which lies on the long branch wires in the south-east.
+
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
 
@@ -726,9 +753,9 @@ margin without wire delay. The offset is made of buffer delay, so it grows to
 about 80 ps at SS. Hold buffers cover what remains after the clock tree.
 
 The offset is built from the register tree itself. Each SRAM has one buffer
-beside its pins, fed from the tree net nearest to it two buffer levels above
-the flops, and moved up the tree one level at a time until the SRAM leads its
-earliest driver by 50 ps at FF. Trim buffers in front of the SRAM's buffer then
+beside its pins, driven by a feed buffer on the tree net nearest to it two
+buffer levels above the flops, and the feed is moved up the tree one level at
+a time until the SRAM leads its earliest driver by 50 ps at FF. Trim buffers in front of the SRAM's buffer then
 take back any whole buffer delay of excess. The offset is thus made of the
 tree's own levels and scales with the tree between corners. Because a tap
 moves by whole levels and a level takes about twice as long at SS as at FF,

@@ -40,11 +40,13 @@ sta::worst_slack_cmd max
 
 # register latencies and their mean
 # Each register counts midway between its earliest and latest arrival, and
-# the SRAMs and clock gates are left out, as in the sign-off's port budgets.
+# the SRAMs, the clock gates and the registers of ctl_clk are left out, as in
+# the sign-off's port budgets.
 set arrivals {}
 foreach pin [get_pins -of_objects [all_registers -clock clk -cells] -filter "is_clock == 1"] {
   set cell [get_cells -of_objects $pin]
-  if {[string match fakeregfile* [get_property $cell ref_name]] || [string match ICG* [get_property $cell ref_name]]} {
+  if {[string match fakeregfile* [get_property $cell ref_name]] || [string match ICG* [get_property $cell ref_name]] ||
+      "clk" ni [get_name [get_property $pin clocks]]} {
     continue
   }
   if {[clock_arrival $pin $corner min] eq "" || [clock_arrival $pin $corner max] eq ""} {
