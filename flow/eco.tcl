@@ -70,6 +70,10 @@ if {$clean} {
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 if {$repair eq "setup"} {
+  # In run rel11-s9 this pass reached +3.6 ps with the parasitics of its
+  # session and -0.3 ps once the changed nets were routed and extracted, so
+  # it repairs to a 10 ps margin.
+  set ::env(SETUP_SLACK_MARGIN) 10
   repair_design_helper
   repair_timing_helper -setup -skip_buffer_removal
 } else {

@@ -141,7 +141,7 @@ dict for {name tap} $taps {
   # the ungated register tree 78 ps later at the slow corner than the gated
   # branches, which put every port register late.
   set feed [odb::dbInst_create $block $tree_buffer "sram_clock_feed_[$inst getId]"]
-  set feed_net [odb::dbNet_create $block "sram_clock_feed_[$inst getId]"]
+  set feed_net [odb::dbNet_create $block "sram_feed_[$inst getId]"]
   $feed_net setSigType CLOCK
   [$feed findITerm Y] connect $feed_net
   [$buffer findITerm A] connect $feed_net

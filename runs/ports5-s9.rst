@@ -47,9 +47,13 @@ Fix
   after the ungated tree at SS (``flow/gate_balance.tcl``). BUFx24 gives
   about 24 ps a step and BUFx4f about 16.
 * ``make clock-report`` now takes each register midway between its earliest
-  and latest arrival and leaves the SRAMs and clock gates out. Its mean
-  agreed with ``mean_clock_arrival`` to 0.1 ps on every database below, and
-  the report fails if it does not. ``CLOCK_GRT=1`` reads global routes.
+  and latest arrival, leaves the SRAMs, the clock gates and the registers of
+  ``ctl_clk`` out, and fails when its mean differs from
+  ``mean_clock_arrival``'s by more than 0.1 ps. It first counted the 110
+  registers of ``ctl_clk`` too, which ``all_registers -clock clk`` returns,
+  and it failed on the global-route database of rel11-s9 with 428.4 against
+  428.1 ps. With them left out, the means agree at SS, FF and TT on the
+  databases of rel-s9 and rel11-s9. ``CLOCK_GRT=1`` reads global routes.
 
 Results
 -------
@@ -108,9 +112,30 @@ Timing at global route (``5_1_grt_*`` logs):
      - -4.8 ps
 
 The tree with balanced branches needs far less hold repair, and setup is as
-before. The release run sets the lag to 20 ps after the ungated tree, which
-moves the mean about 12 ps later (the gated registers are 58% of the total)
-and sets the port registers near -30 to +44 ps by the figures above.
+before. The release run (rel11-s9) sets the gated branches 20 ps after the
+ungated tree, which was to move the mean about 12 ps later, since the gated
+registers are 58% of the total. At global route the mean moved more than
+that, and the port registers came out early rather than late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, after repair
+     - rel-s9
+     - rel11-s9, 20 ps lag
+   * - SS
+     - +9.1 to +97.2
+     - -45.2 to +23.2
+   * - TT
+     - not measured
+     - -39.2 to +25.4
+   * - FF
+     - +3.6 to +83.0
+     - -35.3 to +27.2
+
+In rel-s9 the port registers lay +9.1 to +97.2 ps at global route and +5.2
+to +77.0 once routed and extracted, so extraction took about a fifth off
+their offsets from the mean.
 
 Not checked
 -----------
