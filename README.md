@@ -56,7 +56,7 @@ The RTL is frozen at commit aab8645, whose last change holds the control domain 
 
     make ci
 
-`make ci` runs `signoff run signoff/pws.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and its failing counterpart, `signoff run --early` on the placed database, and the latency, clock gating, four-state, SLVT, clock report and layout picture checks with their failing cases. `make model` runs the Murphi models (outside CI). `make signoff` rebuilds everything from a clean checkout, ECO included, runs the own checks on the final database (`make final-checks`: four-state, SLVT, latencies on the RTL and on the final netlist, scan shift, bus plan, clock report at SS, FF and TT, hand-off views and the LEF pin order) and then the whole sign-off. `make views` writes the hand-off views from a final database, and `make picture` draws the layout picture.
+`make ci` runs `signoff run signoff/pws.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and its failing counterpart, `signoff run --early` on the placed database, and the latency, clock gating, four-state, SLVT, clock report and layout picture checks with their failing cases. `make model` runs the Murphi models (outside CI). `make signoff` rebuilds everything from a clean checkout at 8 threads (`NUM_CORES` in the Makefile, since detailed routing and repair give another database at another thread count), ECO included, runs the own checks on the final database (`make final-checks`: four-state, SLVT, latencies on the RTL and on the final netlist, scan shift, bus plan, clock report at SS, FF and TT, hand-off views and the LEF pin order) and then the whole sign-off. `make views` writes the hand-off views from a final database, and `make picture` draws the layout picture.
 
 ## Tools
 
