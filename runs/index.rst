@@ -145,3 +145,21 @@ are given once global and detailed routing have run.
      - 0
      - 0
      - die 23,788 (1.798:1)
+   * - ports5-s9 (two tree builds on the placement of rel-s9)
+     - 9
+     - global route
+     - -1.3 and -4.8
+     -
+     - FF +10.2 and +10.2
+     - 0
+     - not run
+     - die 23,788 (1.798:1)
+   * - rel11-s9 (make signoff, stopped in the own checks)
+     - 9
+     - GDS after ECO, own checks to check-latency-netlist
+     - -0.3 (ECO)
+     -
+     - SS +10.0, FF +1.3 (ECO)
+     - 0
+     - 0
+     - die 23,788 (1.798:1)
