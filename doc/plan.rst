@@ -738,8 +738,11 @@ tree, and the SRAM taps, each wire from a tapped net to its SRAM, had made
 the ungated tree 78 ps later than the gated branches, which put every port
 register after the mean (run *ports5-s9*). Each tap is therefore driven by a feed buffer
 beside the tapped net's driver. The 20 ps lag of the gated branches moves
-the mean of all registers about 12 ps later, towards the late end of the
-port registers, which lies on the long branch wires in the south-east.
+the mean of all registers later, towards the late end of the port
+registers, which lies on the long branch wires in the middle of the block.
+In run *rel12-s9* the port registers lie from -36.6 to +27.3 ps about the
+mean at SS, and the sign-off puts the farthest at 36.6 ps at SS, 31.7 ps at
+TT and 30.9 ps at FF.
 
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
@@ -760,6 +763,8 @@ take back any whole buffer delay of excess. The offset is thus made of the
 tree's own levels and scales with the tree between corners. Because a tap
 moves by whole levels and a level takes about twice as long at SS as at FF,
 the offset at SS comes out at 84 to 140 ps rather than 80 (run *tree-s9*).
+Once routed, the lane 3 staging SRAMs of cores 2 and 3 lead by only 10.5 and
+11.0 ps at FF in run *rel12-s9*, and hold repair covers their inputs.
 
 IR drop
 ~~~~~~~

@@ -163,3 +163,12 @@ are given once global and detailed routing have run.
      - 0
      - 0
      - die 23,788 (1.798:1)
+   * - rel12-s9 (release 1.1, make signoff)
+     - 9
+     - GDS after ECO, own checks, whole sign-off (FAIL)
+     - +0.015
+     - 0
+     - +31.8 (FF +1.4; shift FF -8.8 on 3 endpoints)
+     - 0
+     - 0
+     - die 23,788 (1.798:1)
