@@ -112,17 +112,18 @@ Timing at global route (``5_1_grt_*`` logs):
      - -4.8 ps
 
 The tree with balanced branches needs far less hold repair, and setup is as
-before. The release run (rel11-s9) sets the gated branches 20 ps after the
-ungated tree, which was to move the mean about 12 ps later, since the gated
-registers are 58% of the total. At global route the mean moved more than
-that, and the port registers came out early rather than late:
+before. The whole runs that followed (rel11-s9, and rel12-s9 for release
+1.1) set the gated branches 20 ps after the ungated tree, which was to move
+the mean about 12 ps later, since the gated registers are 58% of the total.
+At global route the mean moved more than that, and the port registers came
+out early rather than late:
 
 .. list-table::
    :header-rows: 1
 
    * - global route, after repair
      - rel-s9
-     - rel11-s9, 20 ps lag
+     - rel11-s9 and rel12-s9, 20 ps lag
    * - SS
      - +9.1 to +97.2
      - -45.2 to +23.2
@@ -135,7 +136,9 @@ that, and the port registers came out early rather than late:
 
 In rel-s9 the port registers lay +9.1 to +97.2 ps at global route and +5.2
 to +77.0 once routed and extracted, so extraction took about a fifth off
-their offsets from the mean.
+their offsets from the mean. Routed and extracted, rel12-s9 put them at
+-36.6 to +27.3 ps at SS, and the sign-off at 36.6 ps at SS, 31.7 at TT and
+30.9 at FF from the mean (``runs/rel12-s9.rst``).
 
 Not checked
 -----------
