@@ -14,6 +14,7 @@ read_db $input_odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(PWS_SDC)
+read_sdc [file join [file dirname [info script]] shift_hold.sdc]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # parasitics
@@ -70,10 +71,12 @@ if {$clean} {
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 if {$repair eq "setup"} {
-  # In run rel11-s9 this pass reached +3.6 ps with the parasitics of its
-  # session and -0.3 ps once the changed nets were routed and extracted, so
-  # it repairs to a 10 ps margin.
-  set ::env(SETUP_SLACK_MARGIN) 10
+  # The resizer times each net that it changes without its wire, by the
+  # platform's wire load model (EST-0027), because it cannot estimate nets
+  # over a read SPEF (EST-0104). In run rel12-s9 this pass reached +11.4 ps
+  # so, and 0.0 ps once the changed nets were routed and extracted, so it
+  # repairs to a 25 ps margin.
+  set ::env(SETUP_SLACK_MARGIN) 25
   repair_design_helper
   repair_timing_helper -setup -skip_buffer_removal
 } else {

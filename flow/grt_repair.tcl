@@ -15,6 +15,7 @@ read_db $odb_file
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(PWS_SDC)
+read_sdc [file join [file dirname [info script]] shift_hold.sdc]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 if {![grt::have_routes]} {
@@ -91,8 +92,11 @@ set_dont_use [get_lib_cells HB*xp67_ASAP7*]
 # Setup is repaired in functional operation only. With scan_en and test_mode
 # free, the scan enable and the reset bypass of test mode are timed at the
 # functional period into every flop, which no mode asks for.
+# In run rel12-s9 detailed routing took setup at SS from +0.8 ps here to
+# -12.7 ps, so setup is repaired to a 25 ps margin.
 if {$pass eq "slow"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set ::env(SETUP_SLACK_MARGIN) 25
   repair_timing_helper -setup -skip_buffer_removal
 }
 
