@@ -345,6 +345,12 @@ flops are stitched into 12 chains of nearly equal length (``scan_in[11:0]`` to
 so every chain inverts. Shift runs at 100 MHz (``clk`` at 10 ns). The flow's own
 constraints leave ``scan_en`` and ``test_mode`` free so that shift paths are
 timed and repaired for hold, and the sign-off modes hold them by case analysis.
+In ``shift`` the control inputs are timed against ``clk`` from the mean
+arrival, while the control flops follow the divider's gate, about 50 ps later
+at FF. The kit's scan flop keeps a hold check on D while ``scan_en`` selects
+SI, so these inputs need hold on that basis too. The flow's repair sessions
+at global route and in the ECO add it as a second, hold-only input delay on
+the ``ctl_*`` inputs (``flow/shift_hold.sdc``).
 
 .. list-table:: Modes
    :header-rows: 1
@@ -763,8 +769,16 @@ take back any whole buffer delay of excess. The offset is thus made of the
 tree's own levels and scales with the tree between corners. Because a tap
 moves by whole levels and a level takes about twice as long at SS as at FF,
 the offset at SS comes out at 84 to 140 ps rather than 80 (run *tree-s9*).
-Once routed, the lane 3 staging SRAMs of cores 2 and 3 lead by only 10.5 and
-11.0 ps at FF in run *rel12-s9*, and hold repair covers their inputs.
+Once routed, the lane 3 staging SRAMs of cores 2 and 3 lead by only 11.0 and
+10.5 ps at FF in run *rel12-s9*, against 53.8 and 55.2 ps on the clock tree
+database with placement parasitics. Their taps are placed as planned. Each
+feed buffer stands by the tree's delay buffers at about x = 70 um and drives
+about 220 um of wire to the SRAM's own buffer at x = 180 to 193 um. The
+router put 87 um of that wire on M4 for core 2, and 47 um on M2 and M3 and
+64 um on M4 for core 3, where the feeds of cores 0 and 1 run on M5 and M6.
+The feed wire then takes 95 and 104 ps at FF, against 54 and 59 ps
+estimated on M5 at the tree. Hold repair covers the inputs of these two
+SRAMs. A layer range for the feed nets would hold their delay.
 
 IR drop
 ~~~~~~~

@@ -172,3 +172,12 @@ are given once global and detailed routing have run.
      - 0
      - 0
      - die 23,788 (1.798:1)
+   * - margin-s9 (repair scripts on the databases of rel12-s9)
+     - 9
+     - global route (not routed); ECO and sign-off timing
+     - +22.4 (ECO)
+     - 0
+     - +31.8 (FF +2.0; shift FF +0.7)
+     - 0
+     - 0
+     - die 23,788 (1.798:1)
