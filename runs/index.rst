@@ -181,3 +181,12 @@ are given once global and detailed routing have run.
      - 0
      - 0
      - die 23,788 (1.798:1)
+   * - rel13-s9 (release 1.2, make signoff)
+     - 9
+     - GDS after ECO, own checks, whole sign-off (PASS)
+     - +15.0
+     - 0
+     - +31.1 (FF +0.6 in both modes)
+     - 0
+     - 0
+     - die 23,788 (1.798:1)

@@ -1,16 +1,16 @@
 name,figure,value
 pws,bench_beats_per_cycle,1
 pws,bench_stamps_per_cycle,1
-pws,cell_area_um2,7770.05
+pws,cell_area_um2,7772.86
 pws,core_area_um2,22416.8
 pws,die_area_um2,23788.4
 pws,die_aspect,1.79812
 pws,excepted_endpoints,0
 pws,exceptions,4
-pws,hold_slack_ns,-0.008843
+pws,hold_slack_ns,0.000563
 pws,period_ns,1.111
 pws,power_mw,188.71
-pws,setup_slack_ns,1.5e-05
+pws,setup_slack_ns,0.015036
 pws,synth_cells,48564
 pws,timed_endpoints,35378
-pws,wire_length_um,429305
+pws,wire_length_um,429480
