@@ -135,7 +135,10 @@ record of its checkout (rel12-s9's figures)::
 
 In ``shift`` the worst hold is now the functional path of ``func``
 (``u_lane_xbar.pack_quad[203]`` into ``lane_data[139]``, +0.6 ps at FF), and
-the control inputs lie above it.
+the control inputs lie above it. In ``func`` their setup at SS is +369.6 ps
+(into ``u_ctl.ctl_rdata[1]``), against +370.8 ps in rel12-s9, read with
+``report_checks -from`` the ``ctl_*`` inputs in an openroad session of one
+corner on each final database.
 
 The worst setup paths at SS run into the slot counters and flags of
 ``u_resident``:
@@ -168,8 +171,15 @@ run to slot 10, and the capture flop, behind its count gate, is clocked
 (``decide_tile[2]`` into ``g_slot[24].tile_q[0]``) is still in place, and the
 margin at global route was made up around it.
 
-``signoff run signoff/pws.toml --record`` and ``--release`` on this database
-are given in the README.
+``signoff run signoff/pws.toml --record`` on this database at 5ba2f0e
+renewed ``runs/signoff.csv``::
+
+   SIGNOFF PASS pws: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/pws.toml --release`` on this database at df1e424, with
+the renewed record and an empty pending list::
+
+   SIGNOFF PASS pws: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Not run
 -------

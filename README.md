@@ -26,7 +26,7 @@ Release 1.2 is the database of run `rel13-s9` (`runs/rel13-s9.rst`), made by `ma
 | clock pin slew | at most 60 ps at TT | 48.5 ps | `rel13-s9`, sign-off of `make signoff` |
 | scan | 12 chains, shift through every chain | 12 chains of 660 or 661 flops shifted on the final netlist, no wrong bit | `make check-scan` in `rel13-s9` |
 | DRC and LVS | no class of error beyond a stock block's | pass; router 0 violations | `rel13-s9`, sign-off of `make signoff` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` SIGNOFF PASS | `rel13-s9`, `make signoff` at 5ba2f0e, `--release` at RELEASE_COMMIT |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` SIGNOFF PASS | `rel13-s9`, `make signoff` at 5ba2f0e, `--release` at df1e424 |
 
 The latencies read from internal events (stamp to ready-queue write, grant to first beat) can be observed only in the RTL, so on the netlists they rest on the RTL measurement and on the sign-off's equivalence checks between the RTL and the netlists. The other three are measured on the final netlist as well.
 
@@ -36,7 +36,7 @@ The IR figures count each SRAM at its own Liberty power at the workload's activi
 
 ### Release 1.2
 
-Release 1.2 is the database of run `rel13-s9`, built by the flow of commit 5ba2f0e, with the documents of this commit: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC from `make views`, and the bus plan in `doc/bus_plan.rst`, regenerated from that run. Signed off: `pws`, flat, with all three latencies held. `signoff run signoff/pws.toml --release` on it gave RELEASE_RESULT.
+Release 1.2 is the database of run `rel13-s9`, built by the flow of commit 5ba2f0e, with the documents of this commit: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC from `make views`, and the bus plan in `doc/bus_plan.rst`, regenerated from that run. Signed off: `pws`, flat, with all three latencies held. `signoff run signoff/pws.toml --release` on it, at commit df1e424 with the renewed record, gave `SIGNOFF PASS pws: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
 
 Against release 1.1, hold in `shift` at FF went from -8.8 to +0.6 ps and setup at SS from +0.015 to +15.0 ps. In `shift` the control inputs are timed against `clk` from the mean arrival, and the kit's scan flop keeps a hold check on D while `scan_en` selects SI. The repair sessions at global route and in the ECO now read that basis as a second, hold-only input delay (`flow/shift_hold.sdc`). Setup is repaired to a 25 ps margin at global route, since detailed routing took 13.5 ps in release 1.1, and to 25 ps in the ECO, whose changed nets are timed by wire load models (`runs/margin-s9.rst`).
 
