@@ -30,7 +30,7 @@ Release 1.2 is the database of run `rel13-s9` (`runs/rel13-s9.rst`), made by `ma
 
 The latencies read from internal events (stamp to ready-queue write, grant to first beat) can be observed only in the RTL, so on the netlists they rest on the RTL measurement and on the sign-off's equivalence checks between the RTL and the netlists. The other three are measured on the final netlist as well.
 
-The IR figures count each SRAM at its own Liberty power at the workload's activity plus the specification's 3 mW (167.6 mW for the 21 SRAMs in run `rel13-s9`, against the 63 mW that the specification takes), so they lie above the specification's count. The SRAM power comes from the kit's typical-only fakeregfile views and is an estimate, and so are the timing of paths through the SRAMs.
+The IR figures count each SRAM at its own Liberty power at the workload's activity plus the specification's 3 mW (167.6 mW for the 21 SRAMs in run `rel13-s9`, against the 63 mW that the specification takes), so they lie above the specification's count. The SRAM power comes from the kit's typical-only fakeregfile views and is an estimate, and so is the timing of paths through the SRAMs.
 
 `make signoff` in `rel13-s9` ran the flow, the ECO, every own check (`make final-checks`, bus plan and pin order included) and the sign-off without a stop, in 1 h 30 min. Its own sign-off step read the empty pending list and `runs/signoff.csv` of its checkout, which held the figures of release 1.1, and record passed against them. The record was then renewed with `signoff run --record` on the same database at 5ba2f0e, which gave `SIGNOFF PASS pws: 28 passed` (record not compared while it is written), and `runs/signoff.csv` holds its figures.
 
