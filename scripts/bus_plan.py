@@ -140,6 +140,10 @@ def shown(path):
     return path if relative.startswith("..") else relative
 
 
+def shown_in(text):
+    return re.sub(r"(?<![\w./-])/[^\s'\"`]+", lambda match: shown(match.group(0)), text)
+
+
 def signed(value):
     return f"{value:+.1f}"
 
@@ -226,6 +230,7 @@ def main():
     for name in ("run", "commit", "command"):
         if not getattr(options, name).strip():
             fail(f"no {name} given")
+        setattr(options, name, shown_in(getattr(options, name)))
 
     slow_header, slow, slow_unreached = read_data(options.slow, "slow")
     fast_header, fast, fast_unreached = read_data(options.fast, "fast")
