@@ -6,7 +6,10 @@ each finding below was shown with a failing case and fixed in the plan. Rows 1
 to 15 came from the first review, which covered ordinary operation, limits and
 mode changes, and the budgets. Rows 16 to 20 came from a second review of the
 fixed plan. Row 21 came from the gate-level simulation of the first routed
-run (*route-s9*). Bench runs are named by their ``test`` plusarg. Model runs are
+run (*route-s9*). Rows 22 to 26 came from the review of the change notice for
+the per-core disable (release 1.3, ``doc/ecn_core_disable.rst``) by a reviewer
+who had the requirements, the released specification and the notice only, and
+row 27 from the bench of that change. Bench runs are named by their ``test`` plusarg. Model runs are
 named as in ``model/run_models.sh``, where ``fence_msg`` checks the message
 model ``model/murphi/pws_fence_msg.m`` and ``resident_pipe`` the pipeline model
 ``model/murphi/pws_resident_pipe.m``. The other model runs remove one rule
@@ -127,3 +130,33 @@ stage or sign-off run that checks them.
      - High
      - A register on ``clk`` holds the control domain in reset, and every AXI output except ``ctl_rdata`` low, from a stop until the second ``ctl_clk`` edge after the restart. A stop that follows the rule of row 19 sees no change at the pins.
      - Sign-off gate-level simulation (random and all-ones power-up states), every bench run on the RTL with ``+verilator+rand+reset+1`` and ``+2``
+   * - 22
+     - Core 3 failed test and CORE_DISABLE reads 0x8. A control reset alone returns the register to 0 while stamps keep flowing, and no AXI access is possible until the reset ends, so new tiles homed on core 3 are placed there. Their warps go to the failed core, their fences never come, and the block stalls. Power-up has the same hole, since ENABLE resets to 1.
+     - High
+     - The reset value and domain are those of the change request and stay. The notice and the interface give two rules for the system: at power-up the boot code writes CORE_DISABLE while the map is initialized (a response by edge R+158 acts before ``stamp_ready`` can rise), and a control reset alone on a cluster with a disabled core is applied with ``stamp_valid`` held low until the response to the write that follows it.
+     - ``test=ctl_reset`` (register 0 after a control reset alone in mid-traffic, waiting tile placed, write in the first cycle after the reset), ``test=axi`` (writes during map initialization)
+   * - 23
+     - The nets to edit are found by random simulation. A net whose function differs from the flag only in rare states, such as a fence term next to a slot's zero flag, could be taken for it, and masking all its loads would keep a disabled core's finished tile from ever raising its fence.
+     - Medium
+     - Loads are chosen by the RTL's function: the zero flag is read only by the release candidates, and the free and least-loaded flags only by the placement. Before placement the edited netlist was simulated against the synthesis of the patched RTL at every register input on 4,096 random register states at three seeds (a scratch script, not part of the project), and the sign-off's equivalence check of the ECO proves it.
+     - Sign-off ``equiv`` of ``pws-core_disable``, ``test=fence`` (a core disabled while its tiles stream, each tile fences)
+   * - 24
+     - The notice gave no slack for the decision paths that the mask lengthens, against the +15.0 ps of release 1.2's worst path, and an inserted gate takes every load of the net that it replaces.
+     - Medium
+     - The worst setup slack at SS through every edited net was read on release 1.2's database (the least is +64.4 ps, core 2's free flag) and is in the notice. The closure ECO's setup pass at SS follows the edit.
+     - Sign-off ``slack`` of ``pws-core_disable`` (run record of the ECO)
+   * - 25
+     - The bounds of the ECO did not follow from their basis (``nets_rerouted`` 400 against about 460 by the notice's own count), the repair passes could move cells of release 1.2, and the clock leaves that gain the new registers are routed again without a check.
+     - Medium
+     - ``nets_rerouted`` is 500, counted from the new cells' pins. The repair passes lock every cell that they do not change, and a resized cell that moves fails the ``placement`` item of ``[frozen]``. The leaves' sink counts are in the notice, and the clock slew and port skew of the ECO's database are judged by the sign-off and the clock report.
+     - Sign-off ``frozen`` and ``goals`` of ``pws-core_disable``, ``make clock-report`` at SS, TT and FF on the ECO's database
+   * - 26
+     - A Murphi rule that can change the mask at any step is always enabled and always leads to a new state, so the deadlock search never fires and a bug that hangs one core with the others disabled would pass.
+     - Medium
+     - A hold rule freezes the mask at any step, and liveness is proved from held states only. One held run with every core disabled must fail, which shows that the check can.
+     - Model runs ``resident_pipe_held_all_on``, ``resident_pipe_held_core0_off``, ``resident_pipe_held_core1_off`` and ``resident_pipe_held_all_off`` (must fail)
+   * - 27
+     - With every core disabled and ``TIMEOUT`` at 0, a new tile waits. Its decision still raised the release request, so the flush register was set, and when a write enabled core 2 the flush of the next cycle closed an open warp of a tile resident on core 2, a short warp with no closing event.
+     - Medium
+     - The release request needs an enabled core, so a stamp that waits with every core disabled closes no warp.
+     - ``test=stalls`` (no warp closes across the enable write)

@@ -100,6 +100,19 @@ copy follows one ``clk`` edge later, and a stamp that waits because every core
 is disabled is placed from the ``clk`` edge after that. Stamps, warps and fences
 keep flowing through the control reset.
 
+The reset value is that of the change request, so a control reset alone
+enables every core again while stamps flow, and new tiles can then be placed
+on a core that failed test. Two rules for the system follow:
+
+* At power-up, with both resets released together, the boot code writes
+  CORE_DISABLE before the map is initialized. A write whose response appears
+  by edge R+158 (``rst_n`` released at R) acts before ``stamp_ready`` can rise
+  at R+160.
+* A control reset alone on a cluster with a disabled core is applied with the
+  rasterizer's ``stamp_valid`` held low from the reset until the response to
+  the CORE_DISABLE write that follows it. Otherwise tiles placed in that time
+  may go to the disabled core.
+
 Limits of the change
 --------------------
 
@@ -122,16 +135,18 @@ Limits of the change
    * - Every core disabled and the head stamp waits
      - Nothing is released or closed, and the stamp buffer fills, so ``stamp_ready`` falls and STALLS counts. A resident stamp behind it waits as well.
    * - A core enabled again
-     - It takes part in rules 1 to 3 from edge A+2. Being empty it is the least-loaded core, so it takes every migration until the counts meet.
+     - It takes part in rules 1 to 3 from edge A+2. Its occupied slots are those of tiles that stayed resident on it while it was disabled, so once drained it is the least-loaded core and takes the migrations until the counts meet.
    * - A write that disables and enables in consecutive writes
      - Each write acts from its own edge A+2. A stamp decided between them sees the first value.
    * - Liveness
      - With at least one core enabled the block is live by the release rule, as before. With every core disabled a new tile waits until a core is enabled, by design.
 
-The Murphi pipeline model of the resident table carries the mask as a rule that
-can change it at any step, and checks that no new tile is placed on a disabled
-core, that a core disabled and left disabled never gains an occupied slot, and
-that the model has no deadlock while a core is enabled.
+The Murphi pipeline model of the resident table carries the mask as a rule
+that can change it a bounded number of times, at any step. Once the changes
+are spent the mask stays, so the model checker's deadlock search applies to
+every final mask with a core enabled. The model checks that no new tile is
+placed on a disabled core and that a core disabled since a step gains no
+occupied slot after it.
 
 Implementation
 --------------
@@ -151,7 +166,11 @@ edge without reset, and masks with it, and with nothing else:
 * the release candidates, through each slot's zero flag, which nothing else
   reads,
 * the flush that closes open warps for a release, per core at the packer
-  input.
+  input,
+* the release request itself, which needs an enabled core. Without this
+  term a stamp that waits with every core disabled still raised the request,
+  and the flush of the next cycle closed an open warp on a core enabled in
+  that cycle.
 
 The copy is a registered, already-masked view for the decision stage, so the
 mask adds one gate after a register output or a comparison, and no gate after
@@ -202,9 +221,9 @@ stops on a database that does not match.
    * - Zero flags of the release candidates
      - up to 72
      - each slot's zero flag
-   * - Flush per core (both polarities)
-     - up to 8
-     - the packers' close logic
+   * - Flush per core (both polarities), and the release request's enable term
+     - up to 10
+     - the packers' close logic and the flush register
 
 The exact counts are in the run record. Cells of release 1.2 whose outputs
 reach no pin once their loads have moved are removed, back through their
@@ -220,8 +239,11 @@ clock tree: CORE_DISABLE the ``ctl_clk`` leaf of CTRL's register, and each copy
 the ``clk`` leaf of its core's occupancy counter. The tree's buffers and every
 other sink are left as they are. Each new register is stitched into the chain
 of a register on its leaf, in front of that register, and takes its scan
-enable, so the chains stay at 12, on one clock each, and grow by at most one
-flop each. The ECO writes the new chain map beside its database, and
+enable, so the chains stay at 12 and grow by at most one flop each. The CTRL
+leaf has 16 sinks and takes the four control registers. The occupancy leaves
+have 20 each, and the leaf shared by cores 2 and 3 takes two copies. The
+leaves' wires are routed again, and the tree's buffers stay in place, so the
+clock slew at TT and the port skew are judged again by the sign-off. The ECO writes the new chain map beside its database, and
 ``make check-scan`` shifts through it on the ECO's netlist.
 
 Placement and routing
@@ -303,8 +325,8 @@ clock tree. These bounds were set from this notice before the first run:
      - 0
      - every cell of release 1.2 is locked
    * - ``nets_rerouted``
-     - 400
-     - about two nets a new cell and one a removed cell
+     - 500
+     - the nets on the pins of the new cells, about three a gate and five a register, shared in part, the nets of the removed cells, and the five clock leaves and the scan nets that gain a pin
 
 Area: the added cells take under 20 um2 against 7,773 um2 of cells, and the
 utilization stays at 52% of the core at RTL freeze.
