@@ -194,7 +194,11 @@ pairwise occupancy comparison and each core's release-candidate flag on nets
 of their own, some in both polarities. Two further gates merge a least-loaded
 flag with other terms straight from the comparisons and are rebuilt. The
 script names every net that it edits, checks the cell that drives it, and
-stops on a database that does not match.
+stops on a database that does not match. With ``PWS_PATCH_LOGIC_ONLY=1`` it
+writes the edited netlist before placement. That netlist was simulated against
+the synthesis of the patched RTL on random register states during the change
+(a scratch script that is not part of the project), and the sign-off's
+equivalence check of the ECO proves it.
 
 .. list-table:: Cells of the netlist change
    :header-rows: 1
@@ -252,10 +256,14 @@ Placement and routing
 Each new cell starts at the mean place of the cells that it connects to, and
 legalization moves only new cells: every cell of release 1.2 is LOCKED around
 ``detailed_placement`` and PLACED after it, and the script stops if one has
-moved. Fill cells are removed first and placed again at the end. The router's
-global routes are built for the whole block first, so that every edit is
-followed incrementally. The wires of every net that gained or lost a pin are
-destroyed and routed again, and antennas are repaired. The result is the fill
+moved. Fill cells are removed first and placed again at the end. The wires
+of every net that gained or lost a pin are destroyed, and
+``flow/eco_route.tcl`` routes them in rounds, each an OpenROAD session of its
+own with global routes for the whole block. The detailed router keeps its own
+copy of the design once it has read it, so a round that leaves violations
+takes the wires off every net that they name, and the next session routes
+those as well. Antennas are repaired in the round that routes clean. The
+result is the fill
 stage of the flow variant ``core_disable``. The three repair passes of the
 closure ECO (setup at SS, hold at SS, hold at FF, one corner a session) run on
 it unchanged, and the flow's report and GDS stages follow.
