@@ -207,7 +207,7 @@ core-disable:
 		PWS_ECO_ODB=$(CD_RESULTS)/8_2_eco_setup.odb PWS_ECO_OUTPUT=8_3_eco_hold_slow.odb
 	$(CD_ECO) CORNERS=fast PWS_ECO_REPAIR=hold RUN_LOG_NAME_STEM=8_4_eco_hold_fast \
 		PWS_ECO_ODB=$(CD_RESULTS)/8_3_eco_hold_slow.odb PWS_ECO_OUTPUT=6_1_fill.odb
-	cp $(FINAL)/6_final.sdc $(CD_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(CD_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=core_disable do-6_report do-gds
 
 # The checks that read RTL or the bench run in the patched copy.
