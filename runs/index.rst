@@ -190,3 +190,12 @@ are given once global and detailed routing have run.
      - 0
      - 0
      - die 23,788 (1.798:1)
+   * - cd-s9
+     - 9
+     - ECO of release 1.3 on rel13-s9's database, routed in two rounds, sign-off with ``--record``: PASS (first sign-off failed ``nets_rerouted``, 531 over 500)
+     - +1.5
+     - 0
+     - +31.2 (FF +0.5 in both modes)
+     - 0
+     - 0
+     - die 23,788 (1.798:1)
