@@ -7,7 +7,7 @@ from the views below, which ``make views`` writes from the final database of
 the block. The behaviour at the ports is specified in *Pixel wave scheduler
 interface*, and the budgets are derived in *Pixel wave scheduler
 specification*. The figures of the layout come from run *rel13-s9*, the database of
-release 1.2.
+release 1.2, except where the section on release 1.3 says otherwise.
 
 Views
 -----
@@ -251,6 +251,34 @@ first ``ctl_clk`` edge that samples ``ctl_rst_n`` high.
 The shader cores must reset their dispatch state with ``rst_n``, return their
 buffer depth as credits no earlier than R+4, and never hold more than 63
 credits with a copy. They send no completion before R+4.
+
+Release 1.3
+-----------
+
+Release 1.3 adds CORE_DISABLE (offset 0x00C), which keeps new tiles off the
+cores whose bits are set, as an ECO on release 1.2's database. Ports, pins,
+pin order, outline, placement of every cell of release 1.2 and the clock tree
+are unchanged, so the abstract, the pin order and the port budgets of release
+1.2 stand. The views of release 1.3 are written by ``make core-disable-checks``
+into ``build/views_core_disable`` from the ECO's final database, and its
+timing models replace those of release 1.2. The interface of release 1.3 is
+the patched *Pixel wave scheduler interface* in ``build/core_disable``.
+
+CORE_DISABLE is reset to 0 by a control reset alone, while stamps keep
+flowing, so a cluster that ships with a disabled core must:
+
+* at power-up, write CORE_DISABLE while the map is initialized, so that the
+  write response appears by edge R+158, before ``stamp_ready`` can rise at
+  R+160,
+* hold ``stamp_valid`` low from a control reset alone until the response to
+  the CORE_DISABLE write that follows it. Tiles taken in that time may
+  otherwise be placed on the disabled core.
+
+A write is used by every placement from the second ``clk`` edge after the edge
+that takes it, which is no later than the edge that takes its response. A
+disabled core keeps the tiles resident on it until their fences, so its
+shader core must keep taking dispatch, returning completions and credits
+until the fences of those tiles have been raised.
 
 Port budgets
 ------------
