@@ -189,10 +189,13 @@ gate in front of their loads.
 
 The nets were found by simulating release 1.2's final netlist on random
 register values and comparing every net with the functions that the change
-masks. Release 1.2 carries each core's free flag, its least-loaded flag, each
-pairwise occupancy comparison and each core's release-candidate flag on nets
-of their own, some in both polarities. Two further gates merge a least-loaded
-flag with other terms straight from the comparisons and are rebuilt. The
+masks. Release 1.2 carries each core's free flag, its least-loaded flag and
+each pairwise occupancy comparison on nets of their own, some in both
+polarities. Two further gates merge a least-loaded flag with other terms
+straight from the comparisons and are rebuilt. Each core's release-candidate
+flag has a net too, but synthesis drops it from the release of the core's
+own slots, where a candidate already implies it, so the mask goes on each
+slot's zero flag instead, whose only reader is the release candidate term. The
 script names every net that it edits, checks the cell that drives it, and
 stops on a database that does not match. With ``PWS_PATCH_LOGIC_ONLY=1`` it
 writes the edited netlist before placement. That netlist was simulated against
@@ -214,7 +217,7 @@ equivalence check of the ECO proves it.
      - 8
      - the occupancy counters of ``pws_resident``
    * - Decode of word 3, write enable, read data, responses
-     - 27
+     - 28
      - the control logic
    * - Free flags (both polarities)
      - 7
@@ -222,14 +225,14 @@ equivalence check of the ECO proves it.
    * - Least-loaded vote
      - 21
      - the occupancy comparisons
-   * - Zero flags of the release candidates
-     - up to 72
+   * - Zero flags of the release candidates, in the polarity that each load reads
+     - 58
      - each slot's zero flag
    * - Flush per core (both polarities), and the release request's enable term
-     - up to 10
+     - 10
      - the packers' close logic and the flush register
 
-The exact counts are in the run record. Cells of release 1.2 whose outputs
+That makes 140 cells. Cells of release 1.2 whose outputs
 reach no pin once their loads have moved are removed, back through their
 inputs, and listed.
 
@@ -249,8 +252,9 @@ and the copies join the chains of their occupancy leaves. The CTRL
 leaf has 16 sinks and takes the four control registers. The occupancy leaves
 have 20 each, and the leaf shared by cores 2 and 3 takes two copies. The
 leaves' wires are routed again, and the tree's buffers stay in place, so the
-clock slew at TT and the port skew are judged again by the sign-off. The ECO writes the new chain map beside its database, and
-``make check-scan`` shifts through it on the ECO's netlist.
+clock slew at TT and the port skew are judged again by the sign-off. The ECO
+writes the new chain map beside its database, and ``make check-scan`` shifts
+through it on the ECO's netlist.
 
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -328,7 +332,7 @@ raised after it, with its reason:
      - Basis
    * - ``cells_added``
      - 200
-     - 151 by the table above, with room for hold cells
+     - 151 by the first count of the table above, with room for hold cells
    * - ``cells_removed``
      - 60
      - old gates of the edited nets and the buffers of the flush and zero-flag trees
