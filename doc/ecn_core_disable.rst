@@ -307,7 +307,10 @@ and SPEF, leaves room for one gate of about 20 ps at SS:
      - read data and responses
 
 The tightest, core 2's free flag at +64.4 ps, keeps about 45 ps after its
-gate. The control registers' paths run at 450 MHz, and the copy's input path
+gate. The flush did not keep its margin: it reached its 160 loads through a
+tree of three buffers, which lost their loads to the masked flush gates and
+were removed, so one gate a core drives a whole packer's close logic. In run
+*cd-s9* that path is the worst at SS, at +1.5 ps. The control registers' paths run at 450 MHz, and the copy's input path
 is a single-cycle ``ctl_clk`` to ``clk`` path with one inverter.
 
 Hold: the copy takes the control register's output straight, from a
