@@ -159,7 +159,7 @@ bus-plan:
 	done
 	python3 scripts/bus_plan.py --slow $(BUS_WORK)/slow.tsv --fast $(BUS_WORK)/fast.tsv \
 		--run '$(BUS_RUN)' --commit '$(BUS_COMMIT)' --output $(BUS_DOC) \
-		--command 'make bus-plan CHECK_RESULTS=$(CHECK_RESULTS)$(if $(filter command line,$(origin BUS_RUN)), BUS_RUN=$(BUS_RUN))'
+		--command 'make bus-plan CHECK_RESULTS=$(CHECK_RESULTS)$(if $(filter command line,$(origin BUS_RUN)), BUS_RUN=$(BUS_RUN))$(if $(filter command line,$(origin BUS_DOC)), BUS_DOC=$(BUS_DOC))'
 
 # The plan is refused without a SPEF, with a SPEF that has no nets, and on a
 # placed database, whose nets have no routing. A data file cut short stops
