@@ -199,3 +199,12 @@ are given once global and detailed routing have run.
      - 0
      - 0
      - die 23,788 (1.798:1)
+   * - rel14-s9
+     - 9
+     - ``make signoff`` from a clean clone: release 1.2 (SIGNOFF PASS, figures of rel13-s9) and release 1.3 (SIGNOFF PASS, 30 checks)
+     - +1.5
+     - 0
+     - +31.2 (FF +0.5 in both modes)
+     - 0
+     - 0
+     - die 23,788 (1.798:1)
