@@ -212,8 +212,8 @@ core-disable:
 
 # The checks that read RTL or the bench run in the patched copy.
 core-disable-checks:
-	$(MAKE) --no-print-directory -C $(PATCHED) check-xstate check-latency check-latency-netlist \
-		LATENCY_NETLIST=$(CD_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory -C $(PATCHED) check-xstate check-latency
+	$(MAKE) --no-print-directory -C $(PATCHED) check-latency-netlist LATENCY_NETLIST=$(CD_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory check-vt VT_ODB=$(CD_RESULTS)/6_final.odb CHECK_WORK=build/checks_core_disable
 	$(MAKE) --no-print-directory check-scan CHECK_WORK=build/checks_core_disable SCAN_ODB= \
 		SCAN_NETLIST=$(CD_RESULTS)/6_final.v SCAN_CHAINS=$(CD_RESULTS)/scan_chains.txt
