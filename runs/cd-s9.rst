@@ -119,8 +119,10 @@ it on the same database.
      - 100%, 99.6%
      - 100%, 99.6%
 
-Every own check passed on the ECO's database and netlist: four-state and the
-three latencies on the patched RTL, the latencies on the ECO's netlist, SLVT,
+Every own check passed on the ECO's database and netlist: four-state on the
+patched RTL, the latencies on the ECO's netlist (twice, since the make that
+should have measured the patched RTL was given the netlist too, see run
+*rel14-s9*), SLVT,
 scan shift (12 chains, 660 to 665 flops, 1,346 cycles, no wrong bit), the clock
 report at SS, FF and TT (clock pin slew 48.4 ps at TT), the bus plan, the views
 and the LEF pin order against the patched interface.

@@ -104,10 +104,27 @@ figure below is equal, and the layout picture is the same file.
      - 0, pass
      - 0, pass
 
+Latencies of the patched RTL
+----------------------------
+
+The own checks of release 1.3 ran ``check-latency`` and
+``check-latency-netlist`` in one make of the patched copy, with the ECO's
+netlist given on its command line, so both measured the netlist and the run
+printed the three pin latencies twice. The patched RTL was then measured in
+the same clone by ``make -C build/core_disable check-latency`` (commit
+9524d22, which also splits the two in the Makefile)::
+
+   LATENCY: closing stamp to first beat     9  limit 11  ok
+   LATENCY: stamp to ready queue            5  limit  6  ok
+   LATENCY: grant to first beat             3  limit  5  ok
+   LATENCY: credit to first beat            5  limit  6  ok
+   LATENCY: completion to fence             4  limit  5  ok
+   LATENCY PASS: all 5 latencies within their limits and the bench passed
+
 Not run
 -------
 
 No repair at TT, as in the release flow. The own checks read the patched RTL
-for four-state and the latencies, and the ECO's database and netlist for the
-rest. The Murphi models ran with ``make model`` in the patched copy outside
+for four-state (and, after the run, for the latencies), and the ECO's database
+and netlist for the rest. The Murphi models ran with ``make model`` in the patched copy outside
 this run (all twelve runs as expected, ``resident_pipe`` in 225 s).

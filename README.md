@@ -18,8 +18,8 @@ Release 1.3 is the database of run `rel14-s9` (`runs/rel14-s9.rst`), made by `ma
 |---|---|---|---|
 | clock at SS | 1.111 ns, setup and hold in `func` and `shift` | setup +15.0 ps at SS, +288 ps at FF; hold +31.1 ps at SS, +17.8 ps at TT, +0.6 ps at FF in both modes | setup +1.5 ps at SS, +287.9 ps at FF; hold +31.2 ps at SS, +17.7 ps at TT, +0.5 ps at FF in both modes |
 | throughput | at least 0.99 stamps and 0.99 beats a cycle | 1.00 and 1.00 | 1.00 and 1.00 |
-| stamp to warp eligible | at most 6 cycles | 5 (closing stamp to ready-queue write), RTL | 5, patched RTL |
-| grant to first beat | at most 5 cycles | 3, RTL | 3, patched RTL |
+| stamp to warp eligible | at most 6 cycles | 5 (closing stamp to ready-queue write), RTL | 5, patched RTL (measured after the run, `runs/rel14-s9.rst`) |
+| grant to first beat | at most 5 cycles | 3, RTL | 3, patched RTL (measured after the run) |
 | completion to fence | at most 5 cycles | 4 on the RTL and on the final netlist | 4 on the patched RTL and on the ECO's netlist |
 | closing stamp to first beat, credit to first beat | at most 11 and 6 cycles (checking bounds) | 9 and 5 on the RTL and on the final netlist | 9 and 5 on the patched RTL and on the ECO's netlist |
 | cells | about 48,000 | 48,564 synthesized (macros included), 44,277 in the final netlist without buffers and ties | 48,681 synthesized from the patched RTL, 44,425 in the ECO's netlist |
