@@ -104,6 +104,15 @@ figure below is equal, and the layout picture is the same file.
      - 0, pass
      - 0, pass
 
+Release runs
+------------
+
+``signoff run --release`` on the run's databases, in its clone at commit
+0292871, one session for each configuration::
+
+   SIGNOFF PASS pws: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pws-core_disable: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Latencies of the patched RTL
 ----------------------------
 

@@ -12,7 +12,7 @@ The routed block at `SLOTS` = 9, die 206.82 x 115.02 um, standard cells shaded b
 
 Release 1.3 adds the per-core disable register CORE_DISABLE (offset 0x00C) as an ECO on the signed-off database of release 1.2. Its RTL, bench, interface and Murphi model change is the patch `eco/core_disable.patch`, which `make patched` applies to a copy of the checkout in `build/core_disable`, and its netlist change is the script `flow/eco_core_disable.tcl` on release 1.2's final database, routed by `flow/eco_route.tcl` and repaired by the closure ECO's passes. The change notice, its review and the limits of the change are in `doc/ecn_core_disable.rst` and rows 22 to 27 of `doc/design_review.rst`. Release 1.2 stays as it was: `rtl/` and `tb/` are locked as released, and `make flow` still builds its database.
 
-Release 1.3 is the database of run `rel14-s9` (`runs/rel14-s9.rst`), made by `make signoff` at 8 threads from a clean clone of commit 076cc3e, which built release 1.2 and then the ECO. Its sign-off step gave `SIGNOFF PASS pws-core_disable: 30 passed`, every own check of release 1.3 passed, and the same run rebuilt release 1.2 with the figures of run `rel13-s9` and `SIGNOFF PASS pws: 29 passed`.
+Release 1.3 is the database of run `rel14-s9` (`runs/rel14-s9.rst`), made by `make signoff` at 8 threads from a clean clone of commit 076cc3e, which built release 1.2 and then the ECO. Release 1.3 is **signed off**: the run's sign-off step gave `SIGNOFF PASS pws-core_disable: 30 passed`, every own check of release 1.3 passed, and `signoff run signoff/pws_core_disable.toml --release` on its database, at commit 0292871, gave `SIGNOFF PASS pws-core_disable: 30 passed; not applicable: antenna, rebuilt, levels, faults`. The same run rebuilt release 1.2 with the figures of run `rel13-s9` and `SIGNOFF PASS pws: 29 passed`, and `signoff run signoff/pws.toml --release` on that database at 0292871 gave SIGNOFF PASS. The run was not started from the commit that it ended at (below), so one `make signoff` from a clean checkout of this commit is still to be run.
 
 | target | required | release 1.2 (`rel13-s9`) | release 1.3 (`rel14-s9`) |
 |---|---|---|---|
@@ -31,7 +31,7 @@ Release 1.3 is the database of run `rel14-s9` (`runs/rel14-s9.rst`), made by `ma
 | scan | 12 chains, shift through every chain | 12 chains of 660 or 661 flops, no wrong bit | 12 chains of 660 to 665 flops, no wrong bit |
 | DRC and LVS | no class of error beyond a stock block's | pass; router 0 violations | pass; router 0 violations |
 | ECO bounds | cells added 200, removed 60, moved 0, nets routed again 600 at most | n/a | 140, 39, 0, 531; `[frozen]` keeps ports, pins, pin order, outline, placement and clock tree |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` SIGNOFF PASS | SIGNOFF PASS, 30 checks passed |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; `--release` SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; `--release` SIGNOFF PASS at 0292871 |
 
 The latencies read from internal events (stamp to ready-queue write, grant to first beat) can be observed only in the RTL, so on the netlists they rest on the RTL measurement and on the sign-off's equivalence checks between the RTL and the netlists. The other three are measured on the final netlists as well.
 
