@@ -14,7 +14,10 @@ closure ECO does not write, which run *cd-s9* showed), ae89234 (the
 from run *cd-s9*), and f15a1ac (the patched interface's rules for the
 system). The stages that ran before each pull read none of the files that it
 changed, so the run is the one that a clean checkout of f15a1ac gives, but it
-was not started from that commit.
+was not started from that commit. After the run the clone was brought to
+434c077, whose bus plan command names its output, and the bus plan of release
+1.3 was written again with ``make bus-plan ... BUS_DOC=doc/bus_plan_core_disable.rst``
+(the same figures), and then to 0292871 for the release runs.
 
 Release 1.2
 -----------
