@@ -126,7 +126,7 @@ clock-report-bad:
 SIGNOFF_OUT ?= build/signoff
 PLACED_GP = $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: ci model signoff final-checks patched patched-synth core-disable core-disable-checks core-disable-signoff
+.PHONY: ci model signoff final-checks
 
 # the README's test command
 ci:
@@ -134,8 +134,6 @@ ci:
 	$(MAKE) --no-print-directory ci-place
 	$(MAKE) --no-print-directory check-floorplan-bad ODB=$(PLACED_GP)
 	signoff run signoff/pws.toml --early $(PLACED_GP) --out $(SIGNOFF_OUT)/early
-	$(MAKE) --no-print-directory patched
-	signoff run signoff/pws_core_disable.toml --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ci_core_disable
 	$(MAKE) --no-print-directory check-latency check-latency-bad check-gating-bad check-xstate check-xstate-bad
 	$(MAKE) --no-print-directory clock-report-bad picture-bad
 	$(MAKE) --no-print-directory check-vt check-vt-bad VT_ODB=$(PLACED_GP)
@@ -151,10 +149,6 @@ signoff:
 	$(MAKE) --no-print-directory flow NUM_CORES=$(NUM_CORES)
 	$(MAKE) --no-print-directory final-checks
 	signoff run signoff/pws.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/pws
-	$(MAKE) --no-print-directory patched-synth
-	$(MAKE) --no-print-directory core-disable
-	$(MAKE) --no-print-directory core-disable-checks
-	$(MAKE) --no-print-directory core-disable-signoff
 
 final-checks:
 	$(MAKE) --no-print-directory checks CHECK_RESULTS=$(FINAL) VT_ODB=$(FINAL)/6_final.odb \
@@ -165,69 +159,3 @@ final-checks:
 	$(MAKE) --no-print-directory clock-report ODB=$(FINAL)/6_final.odb CLOCK_SPEF=$(FINAL)/6_final.spef CLOCK_CORNER=typ
 	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(FINAL)
 	$(MAKE) --no-print-directory check-pins
-
-# Release 1.3 adds the per-core disable as an ECO. The RTL, bench and
-# interface change is a patch, applied to a copy of the checkout, and the
-# netlist change is a script on the final database of release 1.2.
-PATCHED = build/core_disable
-PATCHED_RESULTS = $(abspath $(PATCHED))/build/flow/results/asap7/pws/base
-CD_RESULTS = $(abspath $(WORK))/results/asap7/pws/core_disable
-CD_ECO = $(ORFS) run FLOW_VARIANT=core_disable RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
-
-patched:
-	rm -rf $(PATCHED)
-	mkdir -p $(PATCHED)
-	cp -r Makefile design.json doc flow model rtl scripts signoff tb tests $(PATCHED)/
-	patch -d $(PATCHED) -p1 --no-backup-if-mismatch < eco/core_disable.patch
-	sed -E 's#"(rtl|tb|doc|model|flow)/#"$(PATCHED)/\1/#g' $(PATCHED)/design.json > $(PATCHED)/pws.json
-
-patched-synth: patched
-	$(MAKE) --no-print-directory -C $(PATCHED) synth NUM_CORES=$(NUM_CORES)
-
-# the netlist change, then the same repairs as the closure ECO, each pass
-# with one corner loaded
-# Each routing round is a session of its own, and a round that leaves
-# violations hands the nets that they name to the next one.
-core-disable:
-	rm -f $(CD_RESULTS)/8_1_patch.odb
-	$(ORFS) run FLOW_VARIANT=core_disable RUN_SCRIPT=$(CURDIR)/flow/eco_core_disable.tcl \
-		RUN_LOG_NAME_STEM=8_1_patch CORNERS=slow \
-		PWS_PATCH_ODB=$(FINAL)/6_final.odb PWS_PATCH_CHAINS=$(RESULTS)/scan_chains.txt \
-		PWS_PATCH_OUTPUT=8_1_placed.odb
-	for round in 1 2 3 4; do \
-		$(ORFS) run FLOW_VARIANT=core_disable RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
-			RUN_LOG_NAME_STEM=8_1_route_$$round CORNERS=slow \
-			PWS_ROUTE_ODB=$(CD_RESULTS)/8_1_placed.odb PWS_ROUTE_OUTPUT=8_1_patch.odb || exit 1; \
-		if [ -f $(CD_RESULTS)/8_1_patch.odb ]; then break; fi; \
-	done
-	test -f $(CD_RESULTS)/8_1_patch.odb || { echo "pws: the ECO's routing left violations after four rounds"; exit 1; }
-	$(CD_ECO) CORNERS=slow PWS_ECO_REPAIR=setup RUN_LOG_NAME_STEM=8_2_eco_setup \
-		PWS_ECO_ODB=$(CD_RESULTS)/8_1_patch.odb PWS_ECO_OUTPUT=8_2_eco_setup.odb
-	$(CD_ECO) CORNERS=slow PWS_ECO_REPAIR=hold RUN_LOG_NAME_STEM=8_3_eco_hold_slow \
-		PWS_ECO_ODB=$(CD_RESULTS)/8_2_eco_setup.odb PWS_ECO_OUTPUT=8_3_eco_hold_slow.odb
-	$(CD_ECO) CORNERS=fast PWS_ECO_REPAIR=hold RUN_LOG_NAME_STEM=8_4_eco_hold_fast \
-		PWS_ECO_ODB=$(CD_RESULTS)/8_3_eco_hold_slow.odb PWS_ECO_OUTPUT=6_1_fill.odb
-	cp $(RESULTS)/6_final.sdc $(CD_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=core_disable do-6_report do-gds
-
-# The checks that read RTL or the bench run in the patched copy.
-core-disable-checks:
-	$(MAKE) --no-print-directory -C $(PATCHED) check-xstate check-latency
-	$(MAKE) --no-print-directory -C $(PATCHED) check-latency-netlist LATENCY_NETLIST=$(CD_RESULTS)/6_final.v
-	$(MAKE) --no-print-directory check-vt VT_ODB=$(CD_RESULTS)/6_final.odb CHECK_WORK=build/checks_core_disable
-	$(MAKE) --no-print-directory check-scan CHECK_WORK=build/checks_core_disable SCAN_ODB= \
-		SCAN_NETLIST=$(CD_RESULTS)/6_final.v SCAN_CHAINS=$(CD_RESULTS)/scan_chains.txt
-	$(MAKE) --no-print-directory bus-plan CHECK_WORK=build/checks_core_disable CHECK_RESULTS=$(CD_RESULTS) \
-		BUS_DOC=doc/bus_plan_core_disable.rst
-	$(MAKE) --no-print-directory clock-report ODB=$(CD_RESULTS)/6_final.odb CLOCK_SPEF=$(CD_RESULTS)/6_final.spef \
-		CLOCK_CORNER=slow WORK=build/clock_core_disable
-	$(MAKE) --no-print-directory clock-report ODB=$(CD_RESULTS)/6_final.odb CLOCK_SPEF=$(CD_RESULTS)/6_final.spef \
-		CLOCK_CORNER=fast WORK=build/clock_core_disable
-	$(MAKE) --no-print-directory clock-report ODB=$(CD_RESULTS)/6_final.odb CLOCK_SPEF=$(CD_RESULTS)/6_final.spef \
-		CLOCK_CORNER=typ WORK=build/clock_core_disable
-	$(MAKE) --no-print-directory views VIEWS_RESULTS=$(CD_RESULTS) VIEWS_DIR=build/views_core_disable
-	$(MAKE) --no-print-directory check-pins PINS_LEF=build/views_core_disable/pws.lef \
-		PINS_INTERFACE=$(PATCHED)/doc/interface.rst
-
-core-disable-signoff:
-	signoff run signoff/pws_core_disable.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/pws_core_disable

@@ -345,17 +345,26 @@ fence is raised. Every slot keeps a count of the tile's covered quads that have
 been taken and not yet completed. A tile is resident in at most one slot at a
 time.
 
+A core can be disabled in CORE_DISABLE. A disabled core is given no new tile,
+and everything else about it runs as before: a tile resident on it keeps its
+slot, and its stamps, warps, completions and fence go on. In the placement
+rules below, a disabled core has no free slot, is never the least-loaded core
+and has no slot that can be released, and occupied slots are counted on the
+enabled cores only.
+
 A stamp of a tile that is not resident reads the tile's home core from the map.
 It is placed in the lowest free slot of the home core. When the home core has no
-free slot it is placed in the lowest free slot of the core with the fewest
-occupied slots (the lowest core index on a tie), the map entry of the tile is
-rewritten with that core, and MIGRATIONS counts one. A slot is occupied from its
+free slot it is placed in the lowest free slot of the enabled core with the
+fewest occupied slots (the lowest core index on a tie), the map entry of the
+tile is rewritten with that core, and MIGRATIONS counts one. A tile whose home
+core is disabled is therefore always migrated. A slot is occupied from its
 allocation until its fence is raised or it is released.
 
-When no core has a free slot, the open warps of unfinished slots are closed,
-one warp a core in every cycle while the stamp waits, and the first unfinished
-slot whose count reaches zero is released (the lowest core, then the lowest
-slot, when several reach zero in one cycle). A release can therefore come before
+When no enabled core has a free slot, the open warps of unfinished slots of
+the enabled cores are closed, one warp a core in every cycle while the stamp
+waits, and the first unfinished slot of an enabled core whose count reaches
+zero is released (the lowest core, then the lowest slot, when several reach
+zero in one cycle). A release can therefore come before
 every open warp has been closed, and those warps close by the ordinary rules.
 RELEASES counts one and the slot is freed at that edge. The new tile is placed
 in the next cycle by the ordinary rule, so it can take another slot if a fence
@@ -367,6 +376,11 @@ of the same pass. A release can come in the cycle in which a fence frees
 another slot, because the placement does not yet see that slot, and RELEASES
 counts it. If a fence frees a slot while a new tile waits for a release,
 whether the tile takes that slot or a released one is left free.
+
+When every core is disabled, a stamp of a tile that is not resident waits. It
+releases no slot and closes no warp, and it is placed by the rules above from
+the cycle after a core is enabled. The stamps behind it wait too, and STALLS
+counts as for any other stall.
 
 A stamp of a resident tile is added to its slot's count (the number of covered
 quads) and its covered quads go to the slot's open warp. The stamp at the head
@@ -558,6 +572,11 @@ bits read as zero and ignore writes.
      - RO
      - see text
      - Bit 0 MAP_READY (core out of reset and map initialized), bit 1 CORE_RESET (core held in reset).
+   * - 0x00C
+     - CORE_DISABLE
+     - RW
+     - 0x0000_0000
+     - Bit c (c = 0 to 3) disables core c for new tiles.
    * - 0x010
      - STAMPS
      - RO
@@ -599,7 +618,7 @@ bits read as zero and ignore writes.
      - 0xE4E4_E4E4
      - Home-core map, 2 bits per tile. Tile t is at 0x400 + 4*(t/16), bits 2*(t%16)+1 : 2*(t%16).
 
-CTRL and TIMEOUT are reset by the control reset only. STATUS reads 0x2 while
+CTRL, TIMEOUT and CORE_DISABLE are reset by the control reset only. STATUS reads 0x2 while
 the core is in reset, 0x0 while the map is initialized and 0x1 after that. The
 counters are 32 bits, wrap, and are reset by the core reset only. A counter
 read while events occur returns a value taken between the read's acceptance and
@@ -609,7 +628,15 @@ Map word w holds half w[0] of map row w[7:1], where half 0 is row bits 31:0.
 After a core reset every entry holds bits 1:0 of its tile ID, so every word reads
 0xE4E4E4E4. A map write changes only the bytes whose ``ctl_wstrb`` bit is set
 (four tiles a byte), and a write with no strobe set changes nothing and answers
-OKAY. CTRL and TIMEOUT ignore ``ctl_wstrb`` and take the whole word.
+OKAY. CTRL, TIMEOUT and CORE_DISABLE ignore ``ctl_wstrb`` and take the whole
+word.
+
+Let A be the edge that takes a CORE_DISABLE write. A placement taken at edge
+A+1 or earlier uses the old value, and one taken at edge A+2 or later the new
+value, so every placement taken at or after the edge that takes the write
+response uses it. A stamp that waits for placement is decided again at every
+edge. The release closes of a waiting stamp take effect in the cycle after its
+decision and use the value in force in that cycle.
 
 AXI behaviour
 -------------
@@ -707,9 +734,9 @@ least two edges of its clock. Each reset affects only its own domain.
      - Keeps running
    * - Core (``rst_n``)
      - Map (initialized again), every slot, warp, queue, credit, warp ID and event counter. ``stamp_ready`` is low, and completions and credits are ignored.
-     - The control domain and ``ctl_clk_out``. CTRL and TIMEOUT keep their values, STATUS reads CORE_RESET, and counter and map accesses answer SLVERR.
+     - The control domain and ``ctl_clk_out``. CTRL, TIMEOUT and CORE_DISABLE keep their values, STATUS reads CORE_RESET, and counter and map accesses answer SLVERR.
    * - Control (``ctl_rst_n``)
-     - CTRL, TIMEOUT and the AXI slave. The ready outputs are low and no response is pending. ENABLE becomes 1 and TIMEOUT 64 in the core.
+     - CTRL, TIMEOUT, CORE_DISABLE and the AXI slave. The ready outputs are low and no response is pending. ENABLE becomes 1, TIMEOUT 64 and every core enabled in the core.
      - Stamps, warps, completions, fences and ``ctl_clk_out``.
    * - Both
      - Everything above. ``ctl_clk_out`` stops low as stated under Clocks.
@@ -724,8 +751,8 @@ A transfer taken at edge E is therefore discarded, and no port takes a transfer
 from edge E+1 while its domain is in reset. In particular:
 
 * a stamp, completion or credit taken at edge E has no effect,
-* a CTRL or TIMEOUT write taken at edge E is undone by the reset, and a map
-  write taken at edge E may or may not reach the map,
+* a CTRL, TIMEOUT or CORE_DISABLE write taken at edge E is undone by the
+  reset, and a map write taken at edge E may or may not reach the map,
 * ``fence_valid`` and ``disp_valid`` are low from edge E+1. A fence that
   appears by edge E is genuine. A beat 0 that appears by edge E may lack its
   beat 1, and the shader cores, which reset their dispatch state at the same
@@ -758,6 +785,12 @@ send none earlier). The map is initialized in the 128 cycles after the core
 leaves reset, and with ENABLE set ``stamp_ready`` rises by edge R+160. Stamps of
 every tile then start new passes, and tiles that were in flight at the reset
 never raise their fence.
+
+A core reset discards a stamp that waits for placement with every other stamp
+taken before it, and CORE_DISABLE applies to the placements after the reset
+as it stands. A control reset sets CORE_DISABLE to 0 at edge E+1 of the
+control domain, and a stamp that waits because every core is disabled is
+placed from the second ``clk`` edge after that edge.
 
 Let Rc be the first ``ctl_clk`` edge that samples ``ctl_rst_n`` high. The AXI
 ready outputs stay low through edge Rc+1, and a request that the master holds
@@ -792,6 +825,14 @@ The tile resolve unit must take a fence in every cycle in which
 The AXI master must be clocked by ``ctl_clk_out`` and reset by ``ctl_rst_n``,
 so that no AXI transfer survives a control reset, and must keep its valid
 outputs low while ``ctl_rst_n`` is low.
+
+A control reset alone enables every core again while stamps flow, so on a
+cluster with a disabled core the system must:
+
+* at power-up, write CORE_DISABLE while the map is initialized, so that its
+  response appears by edge R+158, before ``stamp_ready`` can rise,
+* hold ``stamp_valid`` low from a control reset alone until the response to
+  the CORE_DISABLE write that follows it.
 
 Concurrent requests
 -------------------
@@ -834,5 +875,7 @@ Concurrent requests
      - The stamp never joins another tile's slot. It is placed as a new tile, unless the slot was just given to its own tile, in which case it joins it.
    * - An AXI read and write accepted at one edge
      - The read returns the value from before the write.
+   * - A CORE_DISABLE write and a placement close together
+     - A placement taken at edge A+1 or earlier after the write's edge A uses the old value, one taken at A+2 or later the new value.
    * - A CTRL write of ENABLE = 0
      - No stamp is taken at a ``clk`` edge after the write response appears. Stamps already taken drain.

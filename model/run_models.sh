@@ -15,24 +15,28 @@ for tool in rumur cc timeout sed grep; do
 done
 mkdir -p "$build" || exit 1
 
-# check NAME MODEL THREADS CONSTANT EXPECT
-# CONSTANT is "" or "NAME: value" to switch one constant of the model.
+# check NAME MODEL THREADS CONSTANTS EXPECT
+# CONSTANTS is "" or "NAME: value", several separated by "; ", to switch
+# constants of the model.
 # EXPECT is "pass", or an extended regular expression for the error that the
 # checker must report.
 check() {
-  local name=$1 model=$2 threads=$3 constant=$4 expect=$5
+  local name=$1 model=$2 threads=$3 constants=$4 expect=$5
   local source=$build/$name.m
   local log=$build/$name.log
-  local start status seconds summary
+  local start status seconds summary constant line settings
 
   cp "$murphi/$model" "$source" || return 1
-  if [ -n "$constant" ]; then
-    sed -i "s/^  ${constant%%:*}: .*;\$/  $constant;/" "$source"
-    if cmp -s "$murphi/$model" "$source"; then
+  IFS=';' read -ra settings <<< "$constants"
+  for constant in "${settings[@]}"; do
+    constant=${constant# }
+    line=$(grep -m 1 "^  ${constant%%:*}: .*;\$" "$source")
+    if [ -z "$line" ] || [ "$line" = "  $constant;" ]; then
       echo "$name: constant ${constant%%:*} not found or unchanged in $model"
       return 1
     fi
-  fi
+    sed -i "s/^  ${constant%%:*}: .*;\$/  $constant;/" "$source"
+  done
 
   if ! rumur --threads "$threads" --deadlock-detection off --colour off \
       --output "$build/$name.c" "$source" > "$build/$name.rumur.log" 2>&1; then
@@ -83,6 +87,19 @@ stuck='liveness property "every stamp is taken and every pass fenced" violated'
 check fence_msg pws_fence_msg.m 4 "" pass || failures=$((failures + 1))
 check resident_pipe pws_resident_pipe.m 4 "" pass || failures=$((failures + 1))
 
+# disable mask held from any state, at four stamps to stay within the limit
+check resident_pipe_held_all_on pws_resident_pipe.m 4 "HOLD_ANY_TIME: true; STAMPS: 4" pass \
+  || failures=$((failures + 1))
+check resident_pipe_held_core0_off pws_resident_pipe.m 4 "HOLD_ANY_TIME: true; STAMPS: 4; HELD_MASK: 1" pass \
+  || failures=$((failures + 1))
+check resident_pipe_held_core1_off pws_resident_pipe.m 4 "HOLD_ANY_TIME: true; STAMPS: 4; HELD_MASK: 2" pass \
+  || failures=$((failures + 1))
+
+# With every core disabled and held, a new tile waits for ever, which shows
+# that the held runs can fail. Its trace is of no use, so it runs on 4 threads.
+check resident_pipe_held_all_off pws_resident_pipe.m 4 "HOLD_ANY_TIME: true; STAMPS: 4; HELD_MASK: 3" "$stuck" \
+  || failures=$((failures + 1))
+
 # variants that must fail, run on one thread so that the search is breadth
 # first and the trace is a shortest one
 check fence_msg_no_release pws_fence_msg.m 1 "RELEASE_SLOT: false" "$stuck" \
@@ -94,6 +111,8 @@ check resident_pipe_no_cancel pws_resident_pipe.m 1 "CANCEL_EARLY_HIT: false" "$
 check resident_pipe_no_previous_compare pws_resident_pipe.m 1 "PREVIOUS_CYCLE_COMPARE: false" "$ownership" \
   || failures=$((failures + 1))
 check resident_pipe_no_map_forward pws_resident_pipe.m 1 "MAP_FORWARD: false" 'map read missed a recent migration' \
+  || failures=$((failures + 1))
+check resident_pipe_no_placement_mask pws_resident_pipe.m 1 "PLACEMENT_MASK: false" 'tile placed on a disabled core' \
   || failures=$((failures + 1))
 
 if [ "$failures" -ne 0 ]; then

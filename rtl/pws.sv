@@ -76,6 +76,7 @@ module pws #(
   // control registers
   logic        cfg_enable;
   logic [7:0]  cfg_timeout;
+  logic [3:0]  cfg_core_disable;
   logic        map_req_toggle;
   logic        map_write;
   logic [7:0]  map_word;
@@ -116,6 +117,7 @@ module pws #(
     .ctl_rresp        (ctl_rresp),
     .cfg_enable       (cfg_enable),
     .cfg_timeout      (cfg_timeout),
+    .cfg_core_disable (cfg_core_disable),
     .map_req_toggle   (map_req_toggle),
     .map_write        (map_write),
     .map_word         (map_word),
@@ -216,6 +218,7 @@ module pws #(
   logic [2:0]         pack_count;
   logic               pack_tile_end;
   logic               flush;
+  logic [3:0]         core_disabled;
   logic               decrement_valid;
   logic [1:0]         decrement_core;
   logic [SW-1:0]      decrement_slot;
@@ -244,6 +247,8 @@ module pws #(
     .decide_tile      (decide_tile),
     .home_core        (home_core),
     .staging_ok       (staging_ok),
+    .core_disable     (cfg_core_disable),
+    .core_disabled    (core_disabled),
     .migrate          (migrate),
     .migrate_core     (migrate_core),
     .pack_valid       (pack_valid),
@@ -286,7 +291,7 @@ module pws #(
       .rst               (core_rst),
       .test_mode         (test_mode),
       .cfg_timeout       (cfg_timeout),
-      .flush             (flush),
+      .flush             (flush & ~core_disabled[core]),
       .stamp_valid       (pack_valid & (pack_core == 2'(core))),
       .stamp_slot        (pack_slot),
       .stamp_onehot      (pack_slot_onehot[core*SLOTS +: SLOTS]),

@@ -27,6 +27,7 @@ module pws_ctl (
 
   output logic        cfg_enable,
   output logic [7:0]  cfg_timeout,
+  output logic [3:0]  cfg_core_disable,
 
   output logic        map_req_toggle,
   output logic        map_write,
@@ -55,6 +56,7 @@ module pws_ctl (
   localparam logic [9:0] WORD_CTRL       = 10'h000;
   localparam logic [9:0] WORD_TIMEOUT    = 10'h001;
   localparam logic [9:0] WORD_STATUS     = 10'h002;
+  localparam logic [9:0] WORD_DISABLE    = 10'h003;
   localparam logic [9:0] WORD_STAMPS     = 10'h004;
   localparam logic [9:0] WORD_STALLS     = 10'h005;
   localparam logic [9:0] WORD_MIGRATIONS = 10'h006;
@@ -111,14 +113,18 @@ module pws_ctl (
   // the core never sees its value for the ctl_clk cycle before ctl_rst.
   always_ff @(posedge ctl_clk) begin
     if (ctl_rst) begin
-      cfg_enable  <= 1'b1;
-      cfg_timeout <= 8'h40;
+      cfg_enable       <= 1'b1;
+      cfg_timeout      <= 8'h40;
+      cfg_core_disable <= 4'h0;
     end else if (write_accept & ctl_rst_n) begin
       if (write_index == WORD_CTRL) begin
         cfg_enable <= ctl_wdata[0];
       end
       if (write_index == WORD_TIMEOUT) begin
         cfg_timeout <= ctl_wdata[7:0];
+      end
+      if (write_index == WORD_DISABLE) begin
+        cfg_core_disable <= ctl_wdata[3:0];
       end
     end
   end
@@ -133,7 +139,7 @@ module pws_ctl (
       ctl_bresp  <= map_err ? RESP_SLVERR : RESP_OKAY;
     end else if (write_accept & ~(write_to_map & ~core_busy)) begin
       ctl_bvalid <= 1'b1;
-      if ((write_index == WORD_CTRL) | (write_index == WORD_TIMEOUT)) begin
+      if ((write_index == WORD_CTRL) | (write_index == WORD_TIMEOUT) | (write_index == WORD_DISABLE)) begin
         ctl_bresp <= RESP_OKAY;
       end else begin
         ctl_bresp <= RESP_SLVERR;
@@ -160,6 +166,10 @@ module pws_ctl (
       WORD_STATUS: begin
         read_counter = 1'b0;
         read_value   = {30'h0, core_in_reset, ~core_busy};
+      end
+      WORD_DISABLE: begin
+        read_counter = 1'b0;
+        read_value   = {28'h0, cfg_core_disable};
       end
       WORD_STAMPS: begin
         read_value = count_stamps;

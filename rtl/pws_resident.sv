@@ -21,6 +21,8 @@ module pws_resident #(
   output logic [11:0]              decide_tile,
   input  logic [1:0]               home_core,
   input  logic [3:0]               staging_ok,
+  input  logic [3:0]               core_disable,
+  output logic [3:0]               core_disabled,
 
   output logic                     migrate,
   output logic [1:0]               migrate_core,
@@ -167,7 +169,12 @@ module pws_resident #(
   // can write a slot's tile while it waits.
   assign hit = (decide_match & slot_valid & ~allocated_last) | (allocated_last & {N{decide_same_tile}});
 
-  // per core summaries
+  // registered copy of CORE_DISABLE, loaded at every edge
+  always_ff @(posedge clk) begin
+    core_disabled <= core_disable;
+  end
+
+  // per core summaries, where a disabled core has no free slot
   logic [3:0]                  hit_core;
   logic [3:0]                  free_core;
   logic [N-1:0]                first_free;
@@ -178,7 +185,7 @@ module pws_resident #(
     hit_slot = '0;
     for (int c = 0; c < 4; c++) begin
       hit_core[c] = |hit[c*SLOTS +: SLOTS];
-      free_core[c] = ~&slot_valid[c*SLOTS +: SLOTS];
+      free_core[c] = ~&slot_valid[c*SLOTS +: SLOTS] & ~core_disabled[c];
       first_free[c*SLOTS +: SLOTS] = first_slot(~slot_valid[c*SLOTS +: SLOTS]);
       first_free_index[c] = slot_index(first_free[c*SLOTS +: SLOTS]);
       hit_slot = hit_slot | slot_index(hit[c*SLOTS +: SLOTS]);
@@ -204,19 +211,19 @@ module pws_resident #(
   assign hit_near_full = |(hit & slot_near_full);
   assign hit_staging_ok = |(hit_core & staging_ok);
 
-  // least-loaded core, lowest index on a tie
+  // least-loaded enabled core, lowest index on a tie
   logic [3:0][OCCUPANCY_WIDTH-1:0] occupancy;
   logic [3:0]         least;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      least[c] = 1'b1;
+      least[c] = ~core_disabled[c];
       for (int other = 0; other < 4; other++) begin
         if (other < c) begin
-          least[c] = least[c] & (occupancy[c] < occupancy[other]);
+          least[c] = least[c] & (core_disabled[other] | (occupancy[c] < occupancy[other]));
         end
         if (other > c) begin
-          least[c] = least[c] & (occupancy[c] <= occupancy[other]);
+          least[c] = least[c] & (core_disabled[other] | (occupancy[c] <= occupancy[other]));
         end
       end
     end
@@ -242,7 +249,8 @@ module pws_resident #(
 
   assign join_ok = decide_active & hit_any & ~hit_finished & ~hit_near_full & hit_staging_ok;
   assign alloc_ok = decide_active & ~hit_any & any_free & |(target & staging_ok);
-  assign release_request = decide_active & ~hit_any & ~any_free;
+  // with every core disabled a new tile waits, and asks for no release
+  assign release_request = decide_active & ~hit_any & ~any_free & ~&core_disabled;
   assign take = join_ok | alloc_ok;
   assign promote = lookup_valid & (~decide_valid | take);
   assign advance = head_valid & ~lookup_hold & (~lookup_valid | promote);
@@ -260,7 +268,12 @@ module pws_resident #(
   logic [3:0]            release_core_pick;
   logic [N-1:0]          release_candidate;
 
-  assign release_candidate = slot_valid & ~slot_finished & slot_zero;
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      release_candidate[c*SLOTS +: SLOTS] = slot_valid[c*SLOTS +: SLOTS] & ~slot_finished[c*SLOTS +: SLOTS]
+                                           & slot_zero[c*SLOTS +: SLOTS] & {SLOTS{~core_disabled[c]}};
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin

@@ -82,10 +82,12 @@ module pws_ref (
   int pass_warps_open [PASSES];
   int pass_core [PASSES];
   bit pass_predicted [PASSES];
+  int pass_first_edge [PASSES];
   bit pass_movable [PASSES];
   int pass_due [PASSES];
   bit pass_due_by_completion [PASSES];
   int pass_bound [PASSES][4];
+  int pass_pinned [PASSES][4];
 
   // tiles
   int         pending_head [TILES];
@@ -137,6 +139,13 @@ module pws_ref (
   int release_to [$];
   int timeout_from [$];
   int timeout_to [$];
+
+  // CORE_DISABLE as placements see it, oldest first. Entry i can be in force from disable_from[i] and is in force
+  // from disable_to[i] on.
+  logic [3:0] disable_value [$];
+  int         disable_from [$];
+  int         disable_to [$];
+  int         disable_open = -1;
 
   // event counts since the last core reset
   int stamps_seen = 0;
@@ -221,6 +230,9 @@ module pws_ref (
   initial begin
     trace = $test$plusargs("trace");
     clear_model();
+    disable_value.push_back(4'b0000);
+    disable_from.push_back(-1000000);
+    disable_to.push_back(-1000000);
   end
 
   // per tile lists, kept as linked lists in flat arrays
@@ -326,12 +338,108 @@ module pws_ref (
     return release_to.size() > 0 && release_to[release_to.size() - 1] >= edge_number;
   endfunction
 
+  // core disable history
+  task automatic disable_write_offered(input int edge_number);
+    if (disable_open < 0) disable_open = edge_number;
+  endtask
+
+  task automatic note_disable(input logic [3:0] value, input int from, input int to);
+    if (value == disable_now()) begin
+      disable_open = -1;
+      return;
+    end
+    disable_value.push_back(value);
+    disable_from.push_back(from);
+    disable_to.push_back(to);
+    disable_open = -1;
+    if (trace) $display("%0d: CORE_DISABLE %b from edge %0d, surely from %0d", cycle, value, from, to);
+
+    // a new tile that waited with every core disabled, or one that now finds the enabled cores full, can release a slot
+    if (enabled_count(value) > 0 && resident.size() >= enabled_count(value) * SLOTS) open_release_window(cycle);
+  endtask
+
+  function automatic int enabled_count(input logic [3:0] value);
+    return 4 - $countones(value);
+  endfunction
+
+  function automatic bit disable_possible(input int index, input int first, input int last);
+    int last_edge;
+    last_edge = index + 1 < disable_value.size() ? disable_to[index + 1] - 1 : 1 << 30;
+    return disable_from[index] <= last && last_edge >= first;
+  endfunction
+
+  function automatic bit core_may_be_enabled(input int core, input int first, input int last);
+    if (disable_open >= 0 && last >= disable_open) return 1;
+    for (int i = disable_value.size() - 1; i >= 0; i--) begin
+      if (disable_possible(i, first, last) && !disable_value[i][core]) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit core_surely_enabled(input int core, input int first, input int last);
+    if (disable_open >= 0 && last >= disable_open) return 0;
+    for (int i = disable_value.size() - 1; i >= 0; i--) begin
+      if (disable_possible(i, first, last) && disable_value[i][core]) return 0;
+    end
+    return 1;
+  endfunction
+
+  // fewest enabled cores that a placement from this edge on can see, leaving out the value with every core
+  // disabled, which releases nothing. 0 when that is the only value.
+  function automatic int fewest_enabled(input int edge_number);
+    int fewest = 0;
+    if (disable_open >= 0) return 1;
+    for (int i = 0; i < disable_value.size(); i++) begin
+      int count;
+      count = enabled_count(disable_value[i]);
+      if (disable_possible(i, edge_number, 1 << 30) && count > 0 && (fewest == 0 || count < fewest)) fewest = count;
+    end
+    return fewest;
+  endfunction
+
+  function automatic logic [3:0] disable_now();
+    return disable_value[disable_value.size() - 1];
+  endfunction
+
+  task automatic open_release_window(input int edge_number);
+    if (release_to.size() > 0 && release_to[release_to.size() - 1] >= edge_number) begin
+      release_to[release_to.size() - 1] = edge_number + RELEASE_GRACE;
+    end else begin
+      release_from.push_back(edge_number);
+      release_to.push_back(edge_number + RELEASE_GRACE);
+    end
+    foreach (resident[i]) begin
+      int rt;
+      rt = resident[i];
+      for (int other = passes_head[rt]; other >= 0; other = pass_next[other]) pass_movable[other] = 1;
+    end
+  endtask
+
+  // the occupancy bounds taken when a pass opens hold only if no change of CORE_DISABLE can fall before its placement
+  function automatic bit disable_settled(input int first, input int last);
+    if (disable_open >= 0 && last >= disable_open) return 0;
+    for (int i = disable_value.size() - 1; i > 0; i--) begin
+      if (disable_from[i] <= last && disable_to[i] >= first) return 0;
+      if (disable_to[i] < first) break;
+    end
+    return 1;
+  endfunction
+
+  task automatic review_prediction(input int pass, input int edge_number);
+    if (pass_predicted[pass] && !disable_settled(pass_first_edge[pass], edge_number)) begin
+      pass_predicted[pass] = 0;
+      pass_core[pass] = -1;
+    end
+  endtask
+
   // placement
   task automatic open_pass(input int tile, input int edge_number);
     int pass;
     bit fresh;
     int others;
+    int enabled;
     int bound [4];
+    int pinned [4];
 
     if (pass_count >= PASSES) begin
       fail("testbench capacity: too many tile passes");
@@ -347,62 +455,65 @@ module pws_ref (
     pass_warps_open[pass] = 0;
     pass_core[pass] = -1;
     pass_predicted[pass] = 0;
+    pass_first_edge[pass] = edge_number;
     pass_movable[pass] = 0;
     pass_due[pass] = -1;
     pass_due_by_completion[pass] = 0;
 
-    // upper bound on the occupied slots of each core when this pass is placed
+    // upper bound on the occupied slots of each core when this pass is placed, and the part known for sure
     bound = '{0, 0, 0, 0};
+    pinned = '{0, 0, 0, 0};
     others = 0;
     foreach (resident[i]) begin
       int first;
       if (resident[i] == tile) continue;
       others++;
       first = passes_head[resident[i]];
+      review_prediction(first, edge_number);
       if (passes_count[resident[i]] == 1 && pass_core[first] >= 0 && !pass_movable[first]) begin
         bound[pass_core[first]]++;
+        pinned[pass_core[first]]++;
       end else begin
         for (int c = 0; c < 4; c++) bound[c]++;
       end
     end
-    for (int c = 0; c < 4; c++) pass_bound[pass][c] = bound[c];
-
-    if (others >= 4 * SLOTS) begin
-      if (release_to.size() > 0 && release_to[release_to.size() - 1] >= edge_number) begin
-        release_to[release_to.size() - 1] = edge_number + RELEASE_GRACE;
-      end else begin
-        release_from.push_back(edge_number);
-        release_to.push_back(edge_number + RELEASE_GRACE);
-      end
-      foreach (resident[i]) begin
-        int rt;
-        rt = resident[i];
-        for (int other = passes_head[rt]; other >= 0; other = pass_next[other]) pass_movable[other] = 1;
-      end
+    for (int c = 0; c < 4; c++) begin
+      pass_bound[pass][c] = bound[c];
+      pass_pinned[pass][c] = pinned[c];
     end
+
+    enabled = fewest_enabled(edge_number);
+    if (enabled > 0 && others >= enabled * SLOTS) open_release_window(edge_number);
     if (release_possible(edge_number)) pass_movable[pass] = 1;
 
     if (fresh) resident.push_back(tile);
     passes_push(tile, pass);
     tile_open_pass[tile] = pass;
 
-    if (fresh && !pass_movable[pass] && bound[map_core[tile]] < SLOTS) begin
+    if (fresh && !pass_movable[pass] && bound[map_core[tile]] < SLOTS
+        && core_surely_enabled(map_core[tile], edge_number, edge_number)) begin
       pass_core[pass] = map_core[tile];
       pass_predicted[pass] = 1;
     end
   endtask
 
-  task automatic resolve_core(input int pass, input int core);
+  task automatic resolve_core(input int pass, input int core, input int edge_number);
     int tile = pass_tile[pass];
     int home = map_core[tile];
+    int first = pass_first_edge[pass] + 3;
+    bit settled = disable_settled(pass_first_edge[pass], edge_number);
 
     tile_last_core[tile] = core;
+    review_prediction(pass, edge_number);
+    if (pass_core[pass] != core && !core_may_be_enabled(core, first, edge_number)) begin
+      fail($sformatf("tile %0d was placed on core %0d, which was disabled from cycle %0d to %0d", tile, core, first, edge_number));
+    end
     if (pass_core[pass] < 0) begin
       if (!pass_movable[pass] && core != home) begin
-        if (pass_bound[pass][home] < SLOTS) begin
+        if (settled && pass_bound[pass][home] < SLOTS && core_surely_enabled(home, first, edge_number)) begin
           fail($sformatf("tile %0d was placed on core %0d although its home core %0d had a free slot (at most %0d of %0d taken)",
                          tile, core, home, pass_bound[pass][home], SLOTS));
-        end else if (pass_bound[pass][core] >= SLOTS) begin
+        end else if (settled && pass_pinned[pass][core] >= SLOTS) begin
           fail($sformatf("tile %0d migrated to core %0d, which had no free slot", tile, core));
         end
         migrations++;
@@ -424,6 +535,7 @@ module pws_ref (
         pass_core[pass] = core;
       end
     end
+    pass_predicted[pass] = 0;
   endtask
 
   task automatic check_due(input int pass, input int edge_number, input bit by_completion);
@@ -649,7 +761,7 @@ module pws_ref (
     end
     live_quads -= count;
     pass_quads_out[pass] += count;
-    resolve_core(pass, core);
+    resolve_core(pass, core, edge_number);
 
     warp_busy[core][warp] = 1;
     warp_pass[core][warp] = pass;
@@ -854,10 +966,11 @@ module pws_ref (
                      tile, pass_quads_out[pass], pass_quads_in[pass], pass_warps_open[pass]));
       return;
     end
+    review_prediction(pass, edge_number);
     if (pass_core[pass] >= 0 && pass_core[pass] != fence_core && !pass_movable[pass]) begin
       fail($sformatf("fence for tile %0d names core %0d, but the tile was placed on core %0d", tile, fence_core, pass_core[pass]));
     end
-    if (pass_core[pass] < 0 || pass_movable[pass]) resolve_core(pass, fence_core);
+    if (pass_core[pass] < 0 || pass_movable[pass]) resolve_core(pass, fence_core, edge_number);
     if (latency_check) begin
       int bound;
       bound = pass_due_by_completion[pass] ? COMPLETION_TO_FENCE : TILE_END_TO_FENCE;
@@ -877,6 +990,7 @@ module pws_ref (
     unfenced_ended--;
     fences_seen++;
     tile_fence_edge[tile] = edge_number;
+    tile_last_core[tile] = fence_core;
     if (passes_count[tile] == 0) begin
       foreach (resident[i]) begin
         if (resident[i] == tile) begin

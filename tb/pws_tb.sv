@@ -16,6 +16,7 @@ module pws_tb;
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] TIMEOUT = 12'h004;
   localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] CORE_DISABLE = 12'h00C;
   localparam logic [11:0] STAMPS = 12'h010;
   localparam logic [11:0] STALLS = 12'h014;
   localparam logic [11:0] MIGRATIONS = 12'h018;
@@ -345,6 +346,13 @@ module pws_tb;
   function automatic int fresh_tile(input int home);
     int tile = 4 * (tile_cursor[home] % 512) + home;
     tile_cursor[home]++;
+    return tile;
+  endfunction
+
+  // a fresh tile whose map entry still names its home core
+  function automatic int fresh_home_tile(input int home);
+    int tile;
+    do tile = fresh_tile(home); while (reference.map_core[tile] != home || tile_taken[tile] != 0);
     return tile;
   endfunction
 
@@ -756,6 +764,7 @@ module pws_tb;
 
     if (!ctl_rst_n) begin
       ctl_low_run++;
+      if (ctl_low_run == 1) control_reset_seen(clk_edge_now());
       if (ctl_low_run == 2) ctl_second_low_cycle = cycle;
     end else begin
       ctl_low_run = 0;
@@ -808,8 +817,17 @@ module pws_tb;
   end
 
   // AXI master
+  // a write offered just after a ctl_clk_out edge is taken four clk edges later
+  localparam int WRITE_TAKEN = 4;
+
   int axi_accept_edge = -1;
+  int axi_accept_cycle = -1;
   int axi_response_edge = -1;
+
+  // the clk edge at or just before the current time, numbered as cycle numbers it
+  function automatic int clk_edge_now();
+    return int'($floor(($realtime - low_time) / period_ns + 0.5));
+  endfunction
 
   function automatic bit is_map(input logic [11:0] address);
     return address[11:10] == 2'b01;
@@ -851,6 +869,7 @@ module pws_tb;
       end
     end
     axi_accept_edge = ctl_edges;
+    axi_accept_cycle = clk_edge_now();
     after_edge();
     ctl_awvalid = 1'b0;
     ctl_wvalid = 1'b0;
@@ -974,6 +993,38 @@ module pws_tb;
     expect_write(TIMEOUT, value, 4'h0, OKAY, "TIMEOUT write");
     timeout_cycles = value[7:0];
     reference.note_timeout_write(start, cycle + 2);
+  endtask
+
+  // expected CORE_DISABLE
+  logic [3:0] core_disable = '0;
+  int ctl_reset_cycle = -1;
+
+  // the register returns to 0 at control edge E+1 and the core copy one clk edge later, so placements use 0 from
+  // clk edge E+4 on
+  task automatic control_reset_seen(input int edge_number);
+    ctl_reset_cycle = edge_number;
+    core_disable = '0;
+    reference.note_disable(4'b0000, edge_number, edge_number + 4);
+  endtask
+
+  task automatic write_core_disable_now(input logic [31:0] value, input logic [3:0] strobe, input string what,
+                                        input logic [11:0] address = CORE_DISABLE);
+    logic [1:0] response;
+    reference.disable_write_offered(clk_edge_now());
+    axi_write_now(address, value, strobe, response);
+    if (response == OKAY) begin
+      core_disable = value[3:0];
+      reference.note_disable(value[3:0], axi_accept_cycle + 2, axi_accept_cycle + 2);
+    end else if (response != NO_RESPONSE) begin
+      fail($sformatf("%s: write of %h to CORE_DISABLE answered %0d", what, value, response));
+      reference.note_disable(core_disable, axi_accept_cycle, axi_accept_cycle + 2);
+    end
+  endtask
+
+  task automatic write_core_disable(input logic [31:0] value, input logic [3:0] strobe = 4'hF,
+                                    input string what = "CORE_DISABLE write");
+    @(posedge ctl_clk_out);
+    write_core_disable_now(value, strobe, what);
   endtask
 
   task automatic write_enable(input bit enable);
@@ -1306,6 +1357,11 @@ module pws_tb;
     int other;
     int taken;
     int closed_warps;
+    int stalls;
+    int start;
+    logic [31:0] releases;
+    logic [31:0] data;
+    logic [1:0] response;
     set_shader(2, 30);
 
     // one tile with 768 quads in flight: 64 warp IDs and 32 staged warps of its core
@@ -1388,6 +1444,63 @@ module pws_tb;
     credit_hold[0] = 0;
     foreach (tiles[k]) push_stamp(tiles[k], 1, covered(1), 16);
     wait_quiet("stalls, open warps in every slot");
+
+    // every core disabled: a new tile waits and holds the stamps behind it, while the stamps ahead of it go on.
+    // TIMEOUT is still 0, so an open warp can only close by the release rule, which must not act.
+    tiles.delete();
+    for (int c = 0; c < 4; c++) begin
+      tiles.push_back(fresh_home_tile(c));
+      push_stamp(tiles[c], 0, covered(2), 17);
+    end
+    wait_stamps_sent();
+    wait_cycles(20);
+    axi_read(RELEASES, releases, response);
+    write_core_disable(32'hF);
+    tile = fresh_home_tile(1);
+    push_stamp(tiles[0], 0, FULL, 17);
+    push_stamp(tiles[0], 0, FULL, 17);
+    push_stamp(tile, 1, 16'h0, 18);
+    for (int i = 0; i < 8; i++) push_stamp(tiles[1], 0, FULL, 17);
+    wait_ready_low(100, 2000, "stalls, every core disabled");
+    stalls = reference.stalls_seen;
+    axi_read(STALLS, data, response);
+    if (response != OKAY || data < stalls - 90 || data > reference.stalls_seen) begin
+      fail($sformatf("stalls: STALLS read %0d (response %0d) while stamps waited, the model counted %0d to %0d", data, response,
+                     stalls, reference.stalls_seen));
+    end
+    expect_read(RELEASES, OKAY, releases, "stalls, RELEASES with every core disabled");
+    if (warp_sizes(tiles[0]) != "8") begin
+      fail($sformatf("stalls: the stamps ahead of the waiting tile went out as warps of %s quads, expected 8", warp_sizes(tiles[0])));
+    end
+    if (tile_taken[tile] != 1 || reference.tile_fence_edge[tile] >= 0) fail("stalls: the new tile was placed with every core disabled");
+    if (tile_taken[tiles[1]] - 1 > 4) fail($sformatf("stalls: %0d stamps taken behind the waiting tile", tile_taken[tiles[1]] - 1));
+    for (int c = 1; c < 4; c++) begin
+      if (reference.tile_first_beat_edge[tiles[c]] >= 0) begin
+        fail($sformatf("stalls: open warp of tile %0d closed with every core disabled", tiles[c]));
+      end
+    end
+
+    // core 2 enabled at edge A: the waiting tile is decided at A+2 and its fence follows the tile-end latency from there
+    write_core_disable(32'hB);
+    wait_cycles(20);
+    start = axi_accept_cycle;
+    if (reference.tile_last_core[tile] != 2) begin
+      fail($sformatf("stalls: the waiting tile %0d went to core %0d after only core 2 was enabled", tile, reference.tile_last_core[tile]));
+    end else if (reference.tile_fence_edge[tile] < start + 4 || reference.tile_fence_edge[tile] > start + 6) begin
+      fail($sformatf("stalls: fence of the waiting tile at edge A+%0d of the write that enabled core 2, expected A+4 to A+6",
+                     reference.tile_fence_edge[tile] - start));
+    end
+    $display("stalls: waiting tile fenced at edge A+%0d of the write that enabled its core", reference.tile_fence_edge[tile] - start);
+    for (int c = 2; c < 4; c++) begin
+      if (reference.tile_first_beat_edge[tiles[c]] >= 0) begin
+        fail($sformatf("stalls: open warp of tile %0d on core %0d closed when core 2 was enabled for the waiting tile (first beat A+%0d)",
+                       tiles[c], c, reference.tile_first_beat_edge[tiles[c]] - start));
+      end
+    end
+    write_core_disable(0);
+    foreach (tiles[c]) push_stamp(tiles[c], 1, 16'h0, 17);
+    wait_quiet("stalls, every core disabled");
+    expect_read(RELEASES, OKAY, releases, "stalls, RELEASES after every core was disabled");
     write_timeout(64);
     check_counters("stalls", 1);
   endtask
@@ -1397,6 +1510,13 @@ module pws_tb;
     int burst_tile [5] = '{64, 65, 68, 66, 72};
     int burst_core [5] = '{1, 1, 2, 2, 3};
     int burst [7] = '{64, 64, 65, 68, 66, 72, 64};
+    int load_home [4] = '{0, 0, 2, 3};
+    int placed_home [5] = '{1, 1, 1, 0, 1};
+    int placed_core [5] = '{2, 3, 0, 0, 2};
+    int held [$];
+    int disabled_core [2] = '{3, 0};
+    logic [31:0] migrated;
+    logic [31:0] released;
     logic [31:0] data;
     logic [1:0] response;
     set_shader(2, 30);
@@ -1491,6 +1611,134 @@ module pws_tb;
     foreach (tiles[i]) push_stamp(tiles[i], 1, 16'h0, 4);
     wait_quiet("migration, releases of idle slots", 40000);
     check_counters("migration, releases of idle slots");
+
+    // home core 1 disabled and empty: new tiles of core 1 go to the enabled core with the fewest occupied slots
+    set_shader(2, 30);
+    axi_read(MIGRATIONS, data, response);
+    migrated = data;
+    write_core_disable(32'h2);
+    tiles.delete();
+    foreach (load_home[i]) begin
+      tiles.push_back(fresh_home_tile(load_home[i]));
+      push_stamp(tiles[i], 0, covered(2), 5);
+    end
+    wait_quiet("migration, load before the home core is disabled");
+    tiles.delete();
+    foreach (placed_home[i]) begin
+      tiles.push_back(fresh_home_tile(placed_home[i]));
+      push_stamp(tiles[i], 0, covered(2), 5);
+    end
+    wait_quiet("migration, home core disabled");
+    foreach (tiles[i]) begin
+      if (reference.tile_last_core[tiles[i]] != placed_core[i]) begin
+        fail($sformatf("migration: tile %0d of core %0d went to core %0d with core 1 disabled, expected core %0d", tiles[i],
+                       placed_home[i], reference.tile_last_core[tiles[i]], placed_core[i]));
+      end
+      axi_read(MAP + 4 * (tiles[i] / 16), data, response);
+      if (response != OKAY || data[2 * (tiles[i] % 16) +: 2] != placed_core[i]) begin
+        fail($sformatf("migration: map entry of tile %0d reads %0d (response %0d), expected core %0d", tiles[i],
+                       data[2 * (tiles[i] % 16) +: 2], response, placed_core[i]));
+      end
+    end
+    expect_read(MIGRATIONS, OKAY, migrated + 4, "migration, MIGRATIONS with the home core disabled");
+
+    // the next pass of a migrated tile goes to its new home core and counts no migration
+    close_open_passes();
+    wait_quiet("migration, passes with the home core disabled");
+    push_stamp(tiles[0], 1, covered(3), 6);
+    wait_quiet("migration, second pass after a migration for a disabled core");
+    if (reference.tile_last_core[tiles[0]] != placed_core[0]) begin
+      fail($sformatf("migration: second pass of tile %0d went to core %0d, expected core %0d from its map entry", tiles[0],
+                     reference.tile_last_core[tiles[0]], placed_core[0]));
+    end
+    expect_read(MIGRATIONS, OKAY, migrated + 4, "migration, MIGRATIONS after a pass on the new home core");
+    write_core_disable(0);
+    check_counters("migration, home core disabled");
+
+    // one core disabled with two idle slots and two open warps: the release rule acts on the 27 slots of the others only
+    write_timeout(0);
+    set_shader(2, 20);
+    foreach (disabled_core[d]) begin
+      int off;
+      int enabled [3];
+      off = disabled_core[d];
+      for (int i = 0; i < 3; i++) enabled[i] = i < off ? i : i + 1;
+      axi_read(RELEASES, data, response);
+      released = data;
+      held.delete();
+      for (int i = 0; i < 4; i++) begin
+        held.push_back(fresh_home_tile(off));
+        push_stamp(held[i], 0, i < 2 ? 16'h0 : covered(2), 7);
+      end
+      wait_stamps_sent();
+      wait_cycles(20);
+      write_core_disable(32'b1 << off);
+      tiles.delete();
+      for (int i = 0; i < 3 * SLOTS; i++) begin
+        tiles.push_back(fresh_home_tile(enabled[i % 3]));
+        push_stamp(tiles[i], 0, covered(2), 7);
+      end
+      wait_stamps_sent();
+      wait_cycles(20);
+      expect_read(RELEASES, OKAY, released, "migration, RELEASES with 27 tiles on the enabled cores");
+      for (int i = 0; i < 3; i++) begin
+        tiles.push_back(fresh_home_tile(i == 1 ? enabled[2] : off));
+        push_stamp(tiles[tiles.size() - 1], 0, 16'h0, 7);
+        wait_stamps_sent();
+        wait_cycles(80);
+      end
+      expect_read(RELEASES, OKAY, released + 3, $sformatf("migration, one release for each of three new tiles with core %0d disabled", off));
+      foreach (held[i]) begin
+        if (reference.tile_first_beat_edge[held[i]] >= 0) begin
+          fail($sformatf("migration: open warp of tile %0d on disabled core %0d closed by the release rule", held[i], off));
+        end
+      end
+      foreach (held[i]) push_stamp(held[i], 1, 16'h0, 7);
+      foreach (tiles[i]) push_stamp(tiles[i], 1, 16'h0, 7);
+      wait_quiet("migration, release rule with one core disabled", 40000);
+      foreach (held[i]) begin
+        if (reference.tile_last_core[held[i]] != off) begin
+          fail($sformatf("migration: tile %0d lost its slot on disabled core %0d and was fenced on core %0d", held[i], off,
+                         reference.tile_last_core[held[i]]));
+        end
+      end
+      for (int i = 3 * SLOTS; i < tiles.size(); i++) begin
+        if (reference.tile_last_core[tiles[i]] == off) begin
+          fail($sformatf("migration: new tile %0d was placed on disabled core %0d", tiles[i], off));
+        end
+      end
+      write_core_disable(0);
+      check_counters($sformatf("migration, release rule with core %0d disabled", off));
+    end
+
+    // one core enabled with an open warp in every slot: a new tile of another core is placed there after one release
+    for (int c = 0; c < 4; c++) begin
+      int newcomer;
+      axi_read(RELEASES, data, response);
+      released = data;
+      write_core_disable(~(32'b1 << c) & 32'hF);
+      tiles.delete();
+      for (int k = 0; k < SLOTS; k++) begin
+        tiles.push_back(fresh_home_tile(c));
+        push_stamp(tiles[k], 0, covered(2), 8);
+      end
+      wait_stamps_sent();
+      wait_cycles(20);
+      newcomer = fresh_home_tile((c + 1) % 4);
+      tiles.push_back(newcomer);
+      push_stamp(newcomer, 0, 16'h0, 8);
+      wait_stamps_sent();
+      wait_cycles(80);
+      expect_read(RELEASES, OKAY, released + 1, $sformatf("migration, one release with only core %0d enabled", c));
+      foreach (tiles[k]) push_stamp(tiles[k], 1, 16'h0, 8);
+      wait_quiet($sformatf("migration, release with only core %0d enabled", c));
+      if (reference.tile_last_core[newcomer] != c) begin
+        fail($sformatf("migration: tile %0d went to core %0d with only core %0d enabled", newcomer, reference.tile_last_core[newcomer], c));
+      end
+    end
+    write_core_disable(0);
+    check_counters("migration, release with one core enabled");
+    write_timeout(64);
   endtask
 
   // tiles interleaved on one core
@@ -1807,6 +2055,7 @@ module pws_tb;
   // core reset alone
   task automatic test_core_reset();
     int release_cycle;
+    int placed [4] = '{2, 3, 2, 3};
     set_shader(3, 40);
     write_timeout(50);
 
@@ -1870,6 +2119,48 @@ module pws_tb;
     check_counters("core reset, same tiles");
     expect_read(TIMEOUT, OKAY, 50, "core reset, TIMEOUT after");
     write_timeout(64);
+
+    // core 0 disabled through a core reset in mid-traffic, then core 1 too by a write in the first cycle after it
+    write_core_disable(32'h1);
+    fork
+      stream_traffic(100000, 16, 4, 0);
+    join_none
+    wait_cycles(500);
+    @(posedge clk);
+    after_edge();
+    rst_n = 1'b0;
+    stop_traffic();
+    stamp_queue.delete();
+    expect_read(CORE_DISABLE, OKAY, 32'h1, "core reset, CORE_DISABLE kept in reset");
+    wait_cycles(4);
+    @(posedge ctl_clk_out);
+    after_edge();
+    rst_n = 1'b1;
+    write_core_disable_now(32'h3, 4'hF, "core reset, CORE_DISABLE write in the first cycle after");
+    expect_read(CORE_DISABLE, OKAY, 32'h3, "core reset, CORE_DISABLE written in the first cycle after");
+    expect_read(STATUS, OKAY, 32'h0, "core reset, map still initializing after the CORE_DISABLE write");
+    wait_status_ready("core reset, CORE_DISABLE written");
+    tiles.delete();
+    for (int i = 0; i < 4; i++) begin
+      tiles.push_back(fresh_home_tile(i));
+      push_stamp(tiles[i], 1, covered(2), 23);
+    end
+    wait_quiet("core reset, tiles of the disabled cores 0 and 1");
+    foreach (tiles[i]) begin
+      if (reference.tile_last_core[tiles[i]] != placed[i]) begin
+        fail($sformatf("core reset: tile %0d of core %0d went to core %0d, expected %0d with cores 0 and 1 disabled", tiles[i], i,
+                       reference.tile_last_core[tiles[i]], placed[i]));
+      end
+    end
+    fork
+      stream_traffic(800, 16, 4, 0);
+    join_none
+    wait_cycles(200);
+    while (traffic_running) @(posedge clk);
+    drain("core reset, traffic with cores 0 and 1 disabled");
+    check_counters("core reset, traffic with cores 0 and 1 disabled", 1);
+    if (reference.migrations < 20) fail($sformatf("core reset: only %0d migrations with cores 0 and 1 disabled", reference.migrations));
+    write_core_disable(0);
   endtask
 
   // control reset alone, and the control clock across every reset
@@ -1878,6 +2169,7 @@ module pws_tb;
     logic [1:0] response;
     int count;
     int start;
+    int tile;
     set_shader(3, 40);
     write_timeout(40);
 
@@ -1932,6 +2224,36 @@ module pws_tb;
     timeout_cycles = 33;
     expect_read(TIMEOUT, OKAY, 33, "ctl reset, TIMEOUT written in the first cycle");
 
+    // the same for CORE_DISABLE, whose value then steers new tiles of core 3
+    write_core_disable(32'h6);
+    control_reset_assert();
+    wait_cycles(8);
+    @(posedge ctl_clk_out);
+    after_edge();
+    ctl_rst_n = 1'b1;
+    after_control_reset();
+    reference.note_timeout_write(cycle - 20, cycle + 2);
+    write_core_disable_now(32'h8, 4'hF, "ctl reset, CORE_DISABLE write in the first cycle after");
+    if (axi_accept_edge < ctl_release_edge + 3 || axi_accept_edge > ctl_release_edge + 8) begin
+      fail($sformatf("ctl reset: CORE_DISABLE write held from the release taken at edge Rc+%0d, expected Rc+3 to Rc+8",
+                     axi_accept_edge - ctl_release_edge));
+    end
+    expect_read(CORE_DISABLE, OKAY, 32'h8, "ctl reset, CORE_DISABLE written in the first cycle");
+    expect_read(TIMEOUT, OKAY, 64, "ctl reset, TIMEOUT reset value after the second reset");
+    write_timeout(33);
+    tiles.delete();
+    for (int i = 0; i < 3; i++) begin
+      tiles.push_back(fresh_home_tile(3));
+      push_stamp(tiles[i], 1, covered(2), 30);
+    end
+    wait_quiet("ctl reset, tiles of core 3 after the CORE_DISABLE write");
+    foreach (tiles[i]) begin
+      if (reference.tile_last_core[tiles[i]] != i) begin
+        fail($sformatf("ctl reset: tile %0d of disabled core 3 went to core %0d, expected %0d", tiles[i],
+                       reference.tile_last_core[tiles[i]], i));
+      end
+    end
+
     // core reset alone keeps ctl_clk_out running
     count = ctl_rises_seen;
     core_reset(16);
@@ -1940,6 +2262,7 @@ module pws_tb;
     expect_read(TIMEOUT, OKAY, 33, "ctl reset, TIMEOUT kept through a core reset");
 
     // full reset stops ctl_clk_out, then the first access after it
+    expect_read(CORE_DISABLE, OKAY, 32'h8, "ctl reset, CORE_DISABLE kept through a core reset");
     @(posedge ctl_clk_out);
     start = cycle;
     after_edge();
@@ -1959,6 +2282,7 @@ module pws_tb;
     if (response != SLVERR) fail("ctl reset: counter read in the first cycle after a full reset did not answer SLVERR");
     expect_read(CTRL, OKAY, 1, "ctl reset, CTRL after full reset");
     expect_read(TIMEOUT, OKAY, 64, "ctl reset, TIMEOUT after full reset");
+    expect_read(CORE_DISABLE, OKAY, 0, "ctl reset, CORE_DISABLE after full reset");
     wait_status_ready("ctl reset, full reset");
 
     // full reset released on the control side first: ctl_clk_out stays stopped until rst_n is sampled high
@@ -1994,6 +2318,47 @@ module pws_tb;
     while (traffic_running) @(posedge clk);
     drain("ctl reset, after full reset");
     check_counters("ctl reset, after full reset");
+
+    // every core disabled in mid-traffic, then a control reset: CORE_DISABLE returns to 0 and the waiting tile is placed
+    write_core_disable(32'h4);
+    fork
+      stream_traffic(100000, 16, 4, 0);
+    join_none
+    wait_cycles(300);
+    stop_traffic();
+    wait_stamps_sent();
+    tiles.delete();
+    for (int t = 0; t < 4096; t++) begin
+      if (reference.tile_open(t)) tiles.push_back(t);
+    end
+    write_core_disable(32'hF);
+    tile = fresh_home_tile(2);
+    push_stamp(tiles[0], 0, FULL, reference.tile_last_draw[tiles[0]]);
+    push_stamp(tile, 1, 16'h0, 31);
+    for (int i = 0; i < 6; i++) push_stamp(tiles[0], 0, FULL, reference.tile_last_draw[tiles[0]]);
+    wait_ready_low(40, 2000, "ctl reset, every core disabled");
+    axi_read(RELEASES, data, response);
+    if (reference.tile_fence_edge[tile] >= 0) fail($sformatf("ctl reset: tile %0d placed with every core disabled", tile));
+    control_reset_assert();
+    wait_cycles(12);
+    @(posedge ctl_clk_out);
+    after_edge();
+    ctl_rst_n = 1'b1;
+    after_control_reset();
+    expect_read(CORE_DISABLE, OKAY, 0, "ctl reset, CORE_DISABLE after a control reset");
+    start = ctl_reset_cycle;
+    if (reference.tile_last_core[tile] != 2) begin
+      fail($sformatf("ctl reset: tile %0d that waited with every core disabled went to core %0d, expected its home core 2",
+                     tile, reference.tile_last_core[tile]));
+    end else if (reference.tile_fence_edge[tile] < start + 6 || reference.tile_fence_edge[tile] > start + 8) begin
+      fail($sformatf("ctl reset: fence of the waiting tile at edge E+%0d of the control reset, expected E+6 to E+8",
+                     reference.tile_fence_edge[tile] - start));
+    end
+    $display("ctl reset: waiting tile fenced at edge E+%0d of the control reset", reference.tile_fence_edge[tile] - start);
+    expect_read(RELEASES, OKAY, data, "ctl reset, RELEASES through a control reset with every core disabled");
+    close_open_passes();
+    wait_quiet("ctl reset, traffic after every core was disabled");
+    check_counters("ctl reset, every core disabled", 1);
   endtask
 
   // register map and map window
@@ -2001,7 +2366,7 @@ module pws_tb;
     logic [31:0] data;
     logic [1:0] response;
     int tile;
-    logic [11:0] unmapped [7] = '{12'h00C, 12'h02C, 12'h030, 12'h100, 12'h3FC, 12'h800, 12'hFFC};
+    logic [11:0] unmapped [8] = '{12'h02C, 12'h030, 12'h10C, 12'h100, 12'h3FC, 12'h800, 12'h80C, 12'hFFC};
     int written [12] = '{32, 33, 34, 35, 40, 41, 42, 43, 4092, 4093, 4094, 4095};
 
     // the first cycle after the power-on reset is handled in the reset sequence
@@ -2017,6 +2382,21 @@ module pws_tb;
     expect_read(12'h005, OKAY, 32'h40, "axi, address bits 1:0 ignored");
     expect_read(12'h403, OKAY, MAP_RESET_WORD, "axi, map address bits 1:0 ignored");
 
+    // CORE_DISABLE takes the whole word whatever the strobes, and its reserved bits read zero
+    expect_read(CORE_DISABLE, OKAY, 5, "axi, CORE_DISABLE after initialization");
+    write_core_disable(32'hFFFF_FFFA, 4'h0, "axi, CORE_DISABLE write without strobes");
+    expect_read(CORE_DISABLE, OKAY, 32'hA, "axi, CORE_DISABLE reserved bits");
+    write_core_disable(32'h0000_0003, 4'b1000, "axi, CORE_DISABLE write with strobe 3 only");
+    expect_read(CORE_DISABLE, OKAY, 32'h3, "axi, CORE_DISABLE written with strobe 3 only");
+    write_core_disable(32'h8765_4320, 4'b0001, "axi, CORE_DISABLE write of zero");
+    expect_read(CORE_DISABLE, OKAY, 32'h0, "axi, CORE_DISABLE written to zero");
+    @(posedge ctl_clk_out);
+    write_core_disable_now(32'h0000_0006, 4'hF, "axi, CORE_DISABLE address bits 1:0", 12'h00E);
+    expect_read(12'h00D, OKAY, 32'h6, "axi, CORE_DISABLE address bits 1:0 ignored");
+    expect_read(CTRL, OKAY, 1, "axi, CTRL after CORE_DISABLE writes");
+    expect_read(TIMEOUT, OKAY, 32'h40, "axi, TIMEOUT after CORE_DISABLE writes");
+    write_core_disable(0);
+
     // SLVERR
     foreach (unmapped[i]) begin
       expect_read(unmapped[i], SLVERR, 0, "axi, unmapped read");
@@ -2029,6 +2409,7 @@ module pws_tb;
     expect_read(STATUS, OKAY, 1, "axi, STATUS after writes");
     for (int a = STAMPS; a <= ERRORS; a += 4) expect_read(a, OKAY, 0, "axi, counter after writes");
     expect_read(CTRL, OKAY, 1, "axi, CTRL after unmapped writes");
+    expect_read(CORE_DISABLE, OKAY, 0, "axi, CORE_DISABLE after unmapped writes");
 
     // CTRL and TIMEOUT take the whole word whatever the strobes
     write_timeout(32'h1234_5621);
@@ -2103,6 +2484,35 @@ module pws_tb;
     drain("axi, traffic");
     check_counters("axi", 1);
 
+    // a new tile of core 2 decided at edges A to A+3 of a write that disables core 2: A+2 is the first to migrate
+    for (int offset = 0; offset <= 3; offset++) begin
+      int start;
+      int stalls;
+      int decided;
+      int expected;
+      tile = fresh_home_tile(2);
+      stalls = reference.stalls_seen;
+      @(posedge ctl_clk_out);
+      start = clk_edge_now();
+      decided = start + 8 + WRITE_TAKEN + offset;
+      push_stamp(tile, 1, covered(2), 24, 0, decided - 3);
+      repeat (4) @(posedge ctl_clk_out);
+      write_core_disable_now(32'h4, 4'hF, "axi, CORE_DISABLE write beside a placement");
+      wait_quiet("axi, placement beside a CORE_DISABLE write");
+      expected = offset >= 2 ? 0 : 2;
+      if (axi_accept_cycle != start + 8 + WRITE_TAKEN || tile_take_edge[tile] != decided - 3 || reference.stalls_seen != stalls) begin
+        fail($sformatf("axi: write taken at cycle %0d and stamp of tile %0d at %0d, meant %0d and %0d without a stall",
+                       axi_accept_cycle, tile, tile_take_edge[tile], start + 8 + WRITE_TAKEN, decided - 3));
+      end else if (reference.tile_last_core[tile] != expected) begin
+        fail($sformatf("axi: tile %0d decided at edge A+%0d of a write disabling its home core 2 went to core %0d, expected %0d",
+                       tile, offset, reference.tile_last_core[tile], expected));
+      end
+      write_core_disable(0);
+    end
+    if (reference.migrations_exact) begin
+      expect_read(MIGRATIONS, OKAY, reference.migrations, "axi, MIGRATIONS after placements beside CORE_DISABLE writes");
+    end
+
     // a core reset arriving while a map access is in progress: either answer, but always one
     for (int offset = 2; offset <= 9; offset++) begin
       fork
@@ -2131,6 +2541,39 @@ module pws_tb;
     expect_read(MAP + 12, OKAY, MAP_RESET_WORD, "axi, map word after initialization");
     expect_read(MAP + 8, OKAY, MAP_RESET_WORD, "axi, written map word initialized again");
     check_counters("axi, after core reset");
+
+    // CORE_DISABLE answers OKAY with the core in reset and keeps its value through it
+    write_core_disable(32'h6);
+    @(posedge clk);
+    after_edge();
+    rst_n = 1'b0;
+    expect_read(STATUS, OKAY, 32'h2, "axi, STATUS in a core reset");
+    expect_read(CORE_DISABLE, OKAY, 32'h6, "axi, CORE_DISABLE in a core reset");
+    write_core_disable(32'h9, 4'h0, "axi, CORE_DISABLE write in a core reset");
+    expect_read(CORE_DISABLE, OKAY, 32'h9, "axi, CORE_DISABLE written in a core reset");
+    after_edge();
+    rst_n = 1'b1;
+    wait_status_ready("axi, core reset with CORE_DISABLE written");
+    expect_read(CORE_DISABLE, OKAY, 32'h9, "axi, CORE_DISABLE after the core reset");
+
+    // tiles of the disabled cores 0 and 3 go to cores 1 and 2
+    tiles.delete();
+    for (int i = 0; i < 4; i++) begin
+      tiles.push_back(fresh_home_tile(i % 2 == 0 ? 0 : 3));
+      push_stamp(tiles[i], 0, covered(1), 25);
+    end
+    wait_quiet("axi, tiles of disabled cores after a core reset");
+    foreach (tiles[i]) begin
+      if (reference.tile_last_core[tiles[i]] != 1 + i % 2) begin
+        fail($sformatf("axi: tile %0d of disabled core %0d went to core %0d, expected %0d", tiles[i], tiles[i] % 4,
+                       reference.tile_last_core[tiles[i]], 1 + i % 2));
+      end
+    end
+    expect_read(MAP + 4 * (tiles[0] / 16), OKAY, map_word(tiles[0] / 16), "axi, map word of migrated tiles");
+    write_core_disable(0);
+    close_open_passes();
+    wait_quiet("axi, migrated tiles closed");
+    check_counters("axi, CORE_DISABLE through a core reset");
   endtask
 
   task automatic axi_write_now_sync(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
@@ -2208,6 +2651,7 @@ module pws_tb;
   task automatic test_fence();
     int tile;
     int other;
+    int newcomers [$];
     int first_fence [13];
     int second_fence [13];
     int start;
@@ -2417,6 +2861,55 @@ module pws_tb;
     foreach (tiles[k]) push_stamp(tiles[k], 1, 16'h0, 10);
     wait_quiet("fence, release and fence in one cycle");
     check_counters("fence, release and fence in one cycle");
+
+    // core 2 disabled while three of its tiles stream and a finished one waits for completions: they drain and fence
+    // on core 2, new tiles go to cores 0, 1 and 3, and the next pass of the finished tile goes to core 0
+    axi_read(MIGRATIONS, data, response);
+    base = data;
+    tiles.delete();
+    for (int k = 0; k < 3; k++) tiles.push_back(fresh_home_tile(2));
+    tile = fresh_home_tile(2);
+    tile_delay[tile] = HOLD;
+    push_stamp(tile, 0, FULL, 11);
+    push_stamp(tile, 1, FULL, 11);
+    for (int i = 0; i < 4; i++) foreach (tiles[k]) push_stamp(tiles[k], 0, FULL, 12);
+    wait_stamps_sent();
+    write_core_disable(32'h4);
+    for (int i = 0; i < 4; i++) foreach (tiles[k]) push_stamp(tiles[k], 0, FULL, 12);
+    newcomers.delete();
+    for (int k = 0; k < 3; k++) begin
+      newcomers.push_back(fresh_home_tile(2));
+      push_stamp(newcomers[k], 0, covered(2), 13);
+    end
+    foreach (tiles[k]) push_stamp(tiles[k], 1, covered(1), 12);
+    push_stamp(tile, 0, FULL, 14);
+    foreach (newcomers[k]) push_stamp(newcomers[k], 1, 16'h0, 13);
+    wait_cycles(120);
+    if (reference.tile_fence_edge[tile] >= 0) fail($sformatf("fence: tile %0d fenced before its completions", tile));
+    release_completions(tile, cycle + 2);
+    wait_stamps_sent();
+    push_stamp(tile, 1, covered(1), 14);
+    wait_quiet("fence, core 2 disabled mid-stream");
+    foreach (tiles[k]) begin
+      if (reference.tile_last_core[tiles[k]] != 2 || reference.tile_fence_edge[tiles[k]] < 0) begin
+        fail($sformatf("fence: tile %0d streaming when core 2 was disabled ended on core %0d", tiles[k],
+                       reference.tile_last_core[tiles[k]]));
+      end
+    end
+    foreach (newcomers[k]) begin
+      if (reference.tile_last_core[newcomers[k]] != (k == 2 ? 3 : k)) begin
+        fail($sformatf("fence: new tile %0d of disabled core 2 went to core %0d, expected %0d", newcomers[k],
+                       reference.tile_last_core[newcomers[k]], k == 2 ? 3 : k));
+      end
+    end
+    if (reference.tile_last_core[tile] != 0) begin
+      fail($sformatf("fence: next pass of tile %0d, finished on disabled core 2, went to core %0d, expected 0", tile,
+                     reference.tile_last_core[tile]));
+    end
+    expect_read(MIGRATIONS, OKAY, base + 4, "fence, MIGRATIONS with core 2 disabled mid-stream");
+    expect_read(MAP + 4 * (tile / 16), OKAY, map_word(tile / 16), "fence, map entry of the finished tile's next pass");
+    write_core_disable(0);
+    check_counters("fence, core 2 disabled mid-stream");
   endtask
 
   // random mix
@@ -2430,7 +2923,7 @@ module pws_tb;
       int word;
       wait_cycles(random_range(40, 160));
       if (axi_stop) break;
-      case (random_range(0, 5))
+      case (random_range(0, 7))
         0: expect_read(CTRL, OKAY, 1, "random, CTRL");
         1: expect_read(TIMEOUT, OKAY, timeout_cycles, "random, TIMEOUT");
         2: expect_read(STATUS, OKAY, 1, "random, STATUS");
@@ -2444,11 +2937,26 @@ module pws_tb;
           expect_write(MAP + 4 * word, data, 4'hF, OKAY, "random, map write");
           for (int k = 0; k < 16; k++) reference.set_map(16 * word + k, data[2 * k +: 2]);
         end
+        5: write_core_disable(disable_choice(), 4'(random_next()), "random, CORE_DISABLE write");
+        6: expect_read(CORE_DISABLE, OKAY, core_disable, "random, CORE_DISABLE");
         default: expect_read(12'h0F0, SLVERR, 0, "random, unmapped");
       endcase
     end
     axi_running = 0;
   endtask
+
+  // mostly one or two cores disabled, sometimes none or all four
+  function automatic logic [31:0] disable_choice();
+    logic [31:0] value;
+    value = random_next();
+    case (random_range(0, 7))
+      0: value[3:0] = 4'h0;
+      1: value[3:0] = 4'hF;
+      2, 3, 4: value[3:0] = 4'b0001 << random_range(0, 3);
+      default: value[3:0] = ~(4'b0011 << random_range(0, 2));
+    endcase
+    return value;
+  endfunction
 
   task automatic start_random_axi();
     axi_stop = 0;
@@ -2551,6 +3059,7 @@ module pws_tb;
       endcase
 
       stop_random_axi();
+      write_core_disable(0);
       completion_jitter = 0;
       drain($sformatf("random, phase %0d", phase), 40000);
       check_counters($sformatf("random, phase %0d", phase));
@@ -2599,6 +3108,10 @@ module pws_tb;
       if (response != SLVERR) fail($sformatf("axi: map write right after reset answered %0d", response));
       expect_read(STAMPS, SLVERR, 0, "axi, counter read during initialization");
       expect_read(STATUS, OKAY, 0, "axi, STATUS during initialization");
+      expect_read(CORE_DISABLE, OKAY, 0, "axi, CORE_DISABLE reset value during initialization");
+      write_core_disable(32'h0000_0005, 4'hF, "axi, CORE_DISABLE write during initialization");
+      expect_read(CORE_DISABLE, OKAY, 5, "axi, CORE_DISABLE written during initialization");
+      expect_read(STATUS, OKAY, 0, "axi, STATUS still initializing after the CORE_DISABLE accesses");
     end
     while (!stamp_ready && cycle < 400) @(posedge clk);
 

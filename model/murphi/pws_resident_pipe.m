@@ -9,10 +9,14 @@ const
   STAGING_WARPS: SLOTS + 2;
   STAMPS: 5;
   MAP_PATTERNS: 8;
+  MASKS: 4;  -- 2 ^ CORES
   STAGING_RESERVE: 2;
   MAP_FORWARD: true;
   CANCEL_EARLY_HIT: true;
   PREVIOUS_CYCLE_COMPARE: true;
+  PLACEMENT_MASK: true;
+  HELD_MASK: 0;
+  HOLD_ANY_TIME: false;
 
 type
   core_t: 0 .. CORES - 1;
@@ -26,6 +30,7 @@ type
   depth_t: 0 .. STAGING_WARPS;
   position_t: 0 .. STAGING_WARPS - 1;
   outcome_t: enum { IDLE, JOIN, ALLOCATE, RELEASE, STALL };
+  mask_t: 0 .. MASKS - 1;
 
   stamp_r: record
     valid: boolean;
@@ -105,12 +110,17 @@ var
   pack: pack_r;
   ready: array[core_t] of queue_r;
   warp_table: array[core_t] of array[warp_t] of table_r;
-  input_free: boolean;
+  input_free: array[mask_t] of boolean;
+  mask_usable: array[mask_t] of boolean;
+  -- Copy of CORE_DISABLE that the decision reads. It is loaded with the edge
+  -- and undefined between edges unless the mask is held.
+  disabled: array[core_t] of boolean;
 
   -- rasterizer and checking state
   stamps_left: 0 .. STAMPS;
   pass_open: array[tile_t] of boolean;
   fence_owed: array[tile_t] of boolean;
+  mask_held: boolean;
 
 -- slot queries
 
@@ -131,9 +141,52 @@ begin
   return n;
 end;
 
+function enabled(c: core_t): boolean;
+begin
+  return !PLACEMENT_MASK | !disabled[c];
+end;
+
+-- bit c of a mask value disables core c
+procedure load_mask(m: mask_t);
+var rest: mask_t;
+begin
+  rest := m;
+  for c: core_t do
+    disabled[c] := rest % 2 = 1;
+    rest := rest / 2;
+  end;
+end;
+
+function mask_value(): mask_t;
+var m: 0 .. MASKS;
+    weight: 1 .. MASKS;
+begin
+  m := 0;
+  weight := 1;
+  for c: core_t do
+    if disabled[c] then
+      m := m + weight;
+    end;
+    if c < CORES - 1 then
+      weight := weight * 2;
+    end;
+  end;
+  return m;
+end;
+
+function open_core(c: core_t): boolean;
+begin
+  return enabled(c) & occupied(c) < SLOTS;
+end;
+
 function any_free(): boolean;
 begin
-  return exists c: core_t do occupied(c) < SLOTS end;
+  return exists c: core_t do open_core(c) end;
+end;
+
+function any_enabled(): boolean;
+begin
+  return exists c: core_t do enabled(c) end;
 end;
 
 function first_free(c: core_t): slot_t;
@@ -148,7 +201,7 @@ end;
 
 function releasable(s: slot_t): boolean;
 begin
-  return slots[s].valid & !slots[s].finished & slots[s].count = 0;
+  return slots[s].valid & !slots[s].finished & slots[s].count = 0 & enabled(core_of(s));
 end;
 
 function first_releasable(): slot_t;
@@ -173,18 +226,24 @@ begin
   return n;
 end;
 
--- home core, or the least-loaded core with the lowest index on a tie
+-- home core, or the least-loaded enabled core with the lowest index on a tie
 function placement(home: core_t): core_t;
 var best: core_t;
+    found: boolean;
 begin
-  if occupied(home) < SLOTS then
+  if open_core(home) then
     return home;
   end;
   best := home;
+  found := false;
   for c: core_t do
-    if occupied(c) < SLOTS & (occupied(best) = SLOTS | occupied(c) < occupied(best)) then
+    if open_core(c) & (!found | occupied(c) < occupied(best)) then
       best := c;
+      found := true;
     end;
+  end;
+  if !found then
+    error "no enabled core has a free slot";
   end;
   return best;
 end;
@@ -413,7 +472,7 @@ end;
 
 -- one clock edge
 
-procedure clock(completion: boolean; completion_slot: slot_t; completion_quads: warp_quads_t);
+procedure clock(mask: mask_t; completion: boolean; completion_slot: slot_t; completion_quads: warp_quads_t);
 var decision: outcome_t;
     target: slot_t;
     home: core_t;
@@ -426,7 +485,12 @@ var decision: outcome_t;
     next_hit_slot: slot_t;
     next_map: core_t;
     start: boolean;
+    before: array[core_t] of 0 .. SLOTS;
 begin
+  if !mask_held then
+    load_mask(mask);
+  end;
+
   -- decision from the current registers
   decision := outcome();
   if decision = JOIN then
@@ -441,12 +505,24 @@ begin
     end;
     if decision = ALLOCATE then
       target := first_free(placement(home));
+      if disabled[home] then
+        cover "new tile placed away from its disabled home core" true;
+      end;
     else
       cover "release and allocation in one cycle" true;
       target := first_releasable();
+      if exists c: core_t do disabled[c] end then
+        cover "release with a core disabled" true;
+      end;
+    end;
+    if disabled[core_of(target)] then
+      error "tile placed on a disabled core";
     end;
   end;
-  release_close := head.valid & !hit_now() & !any_free();
+  release_close := head.valid & !hit_now() & !any_free() & any_enabled();
+  for c: core_t do
+    before[c] := occupied(c);
+  end;
 
   if head.valid then
     if bypass_hit() & !head.hit then
@@ -454,6 +530,9 @@ begin
     end;
     if head.hit & !early_hit() then
       cover "early hit cancelled" true;
+    end;
+    if decision = STALL & !hit_now() & !any_enabled() then
+      cover "stamp waits with every core disabled" true;
     end;
     if decision = STALL & hit_now() then
       if slots[lookup_slot()].finished then
@@ -489,6 +568,9 @@ begin
     if tile_quads(slots[fence_slot].tile) > 0 then
       error "fence before the last completion of its tile";
     end;
+    if disabled[core_of(fence_slot)] then
+      cover "fence frees a slot of a disabled core" true;
+    end;
   end;
 
   -- lookup for the stamp that decides next cycle, repeated while the head stalls
@@ -519,7 +601,7 @@ begin
   land_pack();
   if release_close then
     for s: slot_t do
-      if slots[s].valid & !slots[s].finished & slots[s].fill > 0 then
+      if slots[s].valid & !slots[s].finished & slots[s].fill > 0 & enabled(core_of(s)) then
         close_warp(s, slots[s].fill, slots[s].tile);
         slots[s].fill := 0;
       end;
@@ -605,6 +687,12 @@ begin
   for s: slot_t do
     slots[s].pending := slots[s].valid & slots[s].finished & slots[s].count = 0;
   end;
+
+  for c: core_t do
+    if disabled[c] & occupied(c) > before[c] then
+      error "occupancy of a disabled core rose";
+    end;
+  end;
   if (decision = JOIN | decision = ALLOCATE | decision = RELEASE)
      & head.tile_end & head.quads = 0 & slots[target].pending
      & !(completion & completion_slot = target) then
@@ -652,11 +740,29 @@ begin
   pass_open[t] := !tile_end;
 end;
 
--- whether the input register can take a stamp at the next edge, kept so that
--- the rule guards do not repeat the decision
+-- whether the input register can take a stamp at the next edge, for each
+-- mask, kept so that the rule guards do not repeat the decision
 procedure settle();
+var held_value: mask_t;
+    new_tile: boolean;
 begin
-  input_free := input_taken();
+  if mask_held then
+    held_value := mask_value();
+    for m: mask_t do
+      mask_usable[m] := m = held_value;
+      input_free[m] := m = held_value & input_taken();
+    end;
+  else
+    -- The mask only changes the edge when a new tile is at the head, so other
+    -- edges take mask 0 to avoid repeating them.
+    new_tile := head.valid & !hit_now();
+    for m: mask_t do
+      load_mask(m);
+      mask_usable[m] := m = 0 | new_tile;
+      input_free[m] := mask_usable[m] & input_taken();
+    end;
+    undefine disabled;
+  end;
 end;
 
 procedure finish_completion(c: core_t; w: warp_t);
@@ -669,7 +775,7 @@ end;
 
 -- reset
 
-ruleset map_pattern: 0 .. MAP_PATTERNS - 1 do
+ruleset map_pattern: 0 .. MAP_PATTERNS - 1; held: boolean do
   startstate "reset"
   var weight: 1 .. MAP_PATTERNS;
   begin
@@ -706,6 +812,10 @@ ruleset map_pattern: 0 .. MAP_PATTERNS - 1 do
       pass_open[t] := false;
       fence_owed[t] := false;
     end;
+    mask_held := held;
+    if held then
+      load_mask(HELD_MASK);
+    end;
     stamps_left := STAMPS;
     settle();
   end;
@@ -718,45 +828,65 @@ end;
 -- stages are folded into that edge, which loses no order because the shader
 -- may complete at any edge after the grant.
 
-rule "cycle"
-begin
-  clock(false, 0, 1);
-  settle();
-end;
+-- Each edge names the disable mask that its decision reads. A write can give
+-- CORE_DISABLE any value at any edge, so the copy can hold any value at every
+-- decision, independent of the value at the edge before, and need not be
+-- kept as state.
 
-ruleset t: tile_t; tile_end: boolean; quads: quads_t do
-  rule "cycle with stamp"
-    stamps_left > 0 & open_after(t, tile_end) < stamps_left & input_free
+ruleset mask: mask_t do
+  rule "cycle"
+    mask_usable[mask]
   ==>
   begin
-    clock(false, 0, 1);
-    take_stamp(t, tile_end, quads);
-    settle();
-  end;
-end;
-
-ruleset c: core_t; w: warp_t do
-  rule "cycle with completion"
-    warp_table[c][w].valid
-  ==>
-  begin
-    clock(true, warp_table[c][w].slot, warp_table[c][w].quads);
-    finish_completion(c, w);
+    clock(mask, false, 0, 1);
     settle();
   end;
 
   ruleset t: tile_t; tile_end: boolean; quads: quads_t do
-    rule "cycle with stamp and completion"
-      warp_table[c][w].valid
-      & stamps_left > 0 & open_after(t, tile_end) < stamps_left & input_free
+    rule "cycle with stamp"
+      input_free[mask] & stamps_left > 0 & open_after(t, tile_end) < stamps_left
     ==>
     begin
-      clock(true, warp_table[c][w].slot, warp_table[c][w].quads);
-      finish_completion(c, w);
+      clock(mask, false, 0, 1);
       take_stamp(t, tile_end, quads);
       settle();
     end;
   end;
+
+  ruleset c: core_t; w: warp_t do
+    rule "cycle with completion"
+      mask_usable[mask] & warp_table[c][w].valid
+    ==>
+    begin
+      clock(mask, true, warp_table[c][w].slot, warp_table[c][w].quads);
+      finish_completion(c, w);
+      settle();
+    end;
+
+    ruleset t: tile_t; tile_end: boolean; quads: quads_t do
+      rule "cycle with stamp and completion"
+        input_free[mask] & warp_table[c][w].valid
+        & stamps_left > 0 & open_after(t, tile_end) < stamps_left
+      ==>
+      begin
+        clock(mask, true, warp_table[c][w].slot, warp_table[c][w].quads);
+        finish_completion(c, w);
+        take_stamp(t, tile_end, quads);
+        settle();
+      end;
+    end;
+  end;
+end;
+
+-- From here on the mask is HELD_MASK at every edge. The liveness property is
+-- proved from the held states, which is the deadlock check for a fixed mask.
+rule "hold the disable mask"
+  HOLD_ANY_TIME & !mask_held
+==>
+begin
+  load_mask(HELD_MASK);
+  mask_held := true;
+  settle();
 end;
 
 -- properties
@@ -801,5 +931,8 @@ invariant "a fence is owed only by a finished resident tile"
 invariant "staging never overflows"
   forall c: core_t do staging_free(c) >= 0 end;
 
+-- checked from the states with the mask held, which includes release 1.2's
+-- model when every core is enabled from reset
 liveness "every stamp is taken and every pass fenced"
-  stamps_left = 0 & !input.valid & !head.valid & forall s: slot_t do !slots[s].valid end;
+  !mask_held
+  | (stamps_left = 0 & !input.valid & !head.valid & forall s: slot_t do !slots[s].valid end);
