@@ -440,7 +440,15 @@ warp. A stamp of that tile with covered quads, taken at edge s+TIMEOUT with no
 stall on the way, reaches the warp in the cycle its timeout expires, joins it
 and restarts the count. If no such stamp is taken by edge s+TIMEOUT the warp
 closes, and the next covered stamp of the tile opens a new warp. The expiry then
-counts as a closing stamp taken at edge s+TIMEOUT for the latency bound. A new
+counts as a closing stamp taken at edge s+TIMEOUT for the latency bound.
+
+Timeout and release closes of one core are made one a cycle, and none in a
+cycle in which a stamp closes two warps of that core. A warp whose timeout
+close is held back by these limits closes in a later cycle and takes no
+further quads. If a stamp of its tile reaches it first, the warp closes
+before that stamp's quads, as on a draw change, and those quads open the next
+warp. A held-back close has no latency bound of its own, since it waits for
+other closes of its core. A new
 ``TIMEOUT`` value applies to counts that start after it is written. For a warp
 already open when ``TIMEOUT`` is written the close time is left free, so the
 testbench writes ``TIMEOUT`` only while no warp is open.
@@ -618,7 +626,11 @@ bits read as zero and ignore writes.
      - 0xE4E4_E4E4
      - Home-core map, 2 bits per tile. Tile t is at 0x400 + 4*(t/16), bits 2*(t%16)+1 : 2*(t%16).
 
-CTRL, TIMEOUT and CORE_DISABLE are reset by the control reset only. STATUS reads 0x2 while
+CTRL, TIMEOUT and CORE_DISABLE are reset by the control reset only. The core
+applies the value of the last CORE_DISABLE write as its mask of disabled cores.
+A control reset alone returns the register to 0 and leaves that mask as it
+was until the next write, and only a reset of both domains together clears
+the mask. STATUS reads 0x2 while
 the core is in reset, 0x0 while the map is initialized and 0x1 after that. The
 counters are 32 bits, wrap, and are reset by the core reset only. A counter
 read while events occur returns a value taken between the read's acceptance and
@@ -734,12 +746,12 @@ least two edges of its clock. Each reset affects only its own domain.
      - Keeps running
    * - Core (``rst_n``)
      - Map (initialized again), every slot, warp, queue, credit, warp ID and event counter. ``stamp_ready`` is low, and completions and credits are ignored.
-     - The control domain and ``ctl_clk_out``. CTRL, TIMEOUT and CORE_DISABLE keep their values, STATUS reads CORE_RESET, and counter and map accesses answer SLVERR.
+     - The control domain and ``ctl_clk_out``. CTRL, TIMEOUT and CORE_DISABLE keep their values, and so does the mask of disabled cores. STATUS reads CORE_RESET, and counter and map accesses answer SLVERR.
    * - Control (``ctl_rst_n``)
-     - CTRL, TIMEOUT, CORE_DISABLE and the AXI slave. The ready outputs are low and no response is pending. ENABLE becomes 1, TIMEOUT 64 and every core enabled in the core.
-     - Stamps, warps, completions, fences and ``ctl_clk_out``.
+     - CTRL, TIMEOUT, CORE_DISABLE and the AXI slave. The ready outputs are low and no response is pending. ENABLE becomes 1, TIMEOUT 64 and CORE_DISABLE 0.
+     - Stamps, warps, completions, fences, the mask of disabled cores and ``ctl_clk_out``.
    * - Both
-     - Everything above. ``ctl_clk_out`` stops low as stated under Clocks.
+     - Everything above, and every core is enabled. ``ctl_clk_out`` stops low as stated under Clocks.
      - Nothing.
 
 Let E be the first edge that samples a reset pin low, with edges counted on the
@@ -787,10 +799,10 @@ every tile then start new passes, and tiles that were in flight at the reset
 never raise their fence.
 
 A core reset discards a stamp that waits for placement with every other stamp
-taken before it, and CORE_DISABLE applies to the placements after the reset
-as it stands. A control reset sets CORE_DISABLE to 0 at edge E+1 of the
-control domain, and a stamp that waits because every core is disabled is
-placed from the second ``clk`` edge after that edge.
+taken before it, and the mask of disabled cores applies to the placements
+after the reset as it stands. A control reset alone changes no placement,
+because the mask stays as it was. A stamp that waits because every core is
+disabled keeps waiting until a CORE_DISABLE write enables a core.
 
 Let Rc be the first ``ctl_clk`` edge that samples ``ctl_rst_n`` high. The AXI
 ready outputs stay low through edge Rc+1, and a request that the master holds
@@ -826,13 +838,12 @@ The AXI master must be clocked by ``ctl_clk_out`` and reset by ``ctl_rst_n``,
 so that no AXI transfer survives a control reset, and must keep its valid
 outputs low while ``ctl_rst_n`` is low.
 
-A control reset alone enables every core again while stamps flow, so on a
-cluster with a disabled core the system must:
-
-* at power-up, write CORE_DISABLE while the map is initialized, so that its
-  response appears by edge R+158, before ``stamp_ready`` can rise,
-* hold ``stamp_valid`` low from a control reset alone until the response to
-  the CORE_DISABLE write that follows it.
+On a cluster with a disabled core the boot code must write CORE_DISABLE at
+power-up while the map is initialized, so that its response appears by edge
+R+158, before ``stamp_ready`` can rise. A control reset alone needs no write,
+since the core keeps its mask and stamps may flow through it. CORE_DISABLE then
+reads 0 until it is written again, so software that reads the register back
+writes it again after the reset, with the same value.
 
 Concurrent requests
 -------------------
@@ -849,6 +860,8 @@ Concurrent requests
      - The fence is raised as if either had come last.
    * - A stamp reaching a warp in the cycle its timeout expires
      - The stamp joins the warp and the count restarts.
+   * - A timeout expiry in a cycle in which other closes of the same core hold its close back
+     - The warp closes in a later cycle and takes no further quads. A later stamp of its tile opens a new warp.
    * - A stamp looks up a map row written in the same or one of the two previous cycles
      - The lookup sees the written entry, and the other entries of the row keep their contents.
    * - An AXI map access and the stamp lookup in one cycle

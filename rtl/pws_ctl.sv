@@ -28,6 +28,7 @@ module pws_ctl (
   output logic        cfg_enable,
   output logic [7:0]  cfg_timeout,
   output logic [3:0]  cfg_core_disable,
+  output logic        cfg_disable_write,
 
   output logic        map_req_toggle,
   output logic        map_write,
@@ -126,6 +127,16 @@ module pws_ctl (
       if (write_index == WORD_DISABLE) begin
         cfg_core_disable <= ctl_wdata[3:0];
       end
+    end
+  end
+
+  // the core loads its mask from CORE_DISABLE only on a write, so a control
+  // reset alone leaves the mask that the core applies as it was
+  always_ff @(posedge ctl_clk) begin
+    if (ctl_rst) begin
+      cfg_disable_write <= 1'b0;
+    end else begin
+      cfg_disable_write <= write_accept & ctl_rst_n & (write_index == WORD_DISABLE);
     end
   end
 
@@ -262,11 +273,11 @@ module pws_ctl (
   end
 
   // map handshake
-  // launch only while the toggles match, because after a control reset alone
-  // the map can still answer a request from before it.
+  // A control reset takes the request toggle from the acknowledge, which the
+  // core holds while ctl_rst is high, so the two agree when the reset ends.
   always_ff @(posedge ctl_clk) begin
     if (ctl_rst) begin
-      map_req_toggle <= 1'b0;
+      map_req_toggle <= map_ack_toggle;
       map_write      <= 1'b0;
       map_busy       <= 1'b0;
     end else if (map_launch) begin

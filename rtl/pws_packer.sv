@@ -95,6 +95,16 @@ module pws_packer #(
   logic [4:0]       final_entry;
   logic             need_entry;
   logic             end_close;
+  logic [SLOTS-1:0] expired;
+  logic             current_expired;
+
+  // A warp whose timeout passed while the picker served other closes takes
+  // no more quads. The next stamp of its tile closes it as on a draw change.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      expired[s] = armed[s] & (timer[s] == 8'd0) & (fill[s] != 3'd0);
+    end
+  end
 
   always_comb begin
     current_fill = '0;
@@ -105,7 +115,8 @@ module pws_packer #(
     end
   end
 
-  assign draw_close = stamp_draw_change & (current_fill != 3'd0);
+  assign current_expired = |(expired & stamp_onehot);
+  assign draw_close = (stamp_draw_change | current_expired) & (current_fill != 3'd0);
   assign stamp_start = draw_close ? 3'd0 : current_fill;
   assign total = 4'(stamp_start) + 4'(stamp_count);
   assign open_new = (stamp_start == 3'd0) & (stamp_count != 3'd0);
@@ -118,11 +129,11 @@ module pws_packer #(
   assign need_entry = stamp_valid & (open_new | spill);
   assign end_close = stamp_tile_end & (final_fill != 3'd0);
 
-  // timeout and flush closes, one a cycle, never on a warp the stamp changes.
-  // A warp expires at count 1, the cycle in which a stamp taken at the pins
-  // TIMEOUT cycles after its last covered one reaches this stage. A stamp with
-  // no quads, no draw change and no tile end leaves the warp as it is, so the
-  // close goes ahead in its cycle.
+  // timeout and flush closes, one a cycle, never on a warp the stamp changes
+  // or closes. A warp expires at count 1, the cycle in which a stamp taken at
+  // the pins TIMEOUT cycles after its last covered one reaches this stage. A
+  // stamp with no quads, no draw change and no tile end leaves a warp that has
+  // not expired as it is, so the close goes ahead in its cycle.
   logic             stamp_changes;
   logic [SLOTS-1:0] close_request;
   logic [SLOTS-1:0] close_pick;
@@ -135,7 +146,7 @@ module pws_packer #(
     for (int s = 0; s < SLOTS; s++) begin
       close_request[s] = (fill[s] != 3'd0)
                          & ((armed[s] & (timer[s] <= 8'd1)) | flush)
-                         & ~(stamp_onehot[s] & stamp_changes);
+                         & ~(stamp_onehot[s] & (stamp_changes | expired[s]));
     end
   end
 

@@ -3,6 +3,7 @@ module pws_resident #(
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     ctl_rst,
   input  logic                     test_mode,
 
   input  logic                     head_valid,
@@ -21,6 +22,7 @@ module pws_resident #(
   output logic [11:0]              decide_tile,
   input  logic [1:0]               home_core,
   input  logic [3:0]               staging_ok,
+  input  logic                     core_disable_write,
   input  logic [3:0]               core_disable,
   output logic [3:0]               core_disabled,
 
@@ -169,9 +171,15 @@ module pws_resident #(
   // can write a slot's tile while it waits.
   assign hit = (decide_match & slot_valid & ~allocated_last) | (allocated_last & {N{decide_same_tile}});
 
-  // registered copy of CORE_DISABLE, loaded at every edge
+  // mask of disabled cores, loaded by each CORE_DISABLE write
+  // Only a reset of both domains clears it. Stamps taken before a control
+  // reset alone can be placed long after it, and must still see the mask.
   always_ff @(posedge clk) begin
-    core_disabled <= core_disable;
+    if (rst & ctl_rst) begin
+      core_disabled <= '0;
+    end else if (core_disable_write) begin
+      core_disabled <= core_disable;
+    end
   end
 
   // per core summaries, where a disabled core has no free slot

@@ -1,6 +1,7 @@
 module pws_tile_map (
   input  logic        clk,
   input  logic        rst,
+  input  logic        ctl_rst,
 
   input  logic        head_valid,
   input  logic [6:0]  head_row,
@@ -49,8 +50,10 @@ module pws_tile_map (
 
   // an AXI access waits for an idle write register, so its read needs no
   // forwarding. No stamp enters the lookup stage while it is pending, and
-  // the decision stage waits in the cycle it takes the port.
-  assign axi_pending = (map_req_toggle != map_ack_toggle) & ~axi_read_wait & init_done;
+  // the decision stage waits in the cycle it takes the port. While ctl_rst is
+  // high no access starts and the acknowledge toggle holds, because the
+  // control side copies it into its request toggle.
+  assign axi_pending = (map_req_toggle != map_ack_toggle) & ~axi_read_wait & init_done & ~ctl_rst;
   assign axi_go = axi_pending & ~write_valid;
   assign lookup_hold = axi_pending;
   assign decide_hold = axi_go;
@@ -166,14 +169,20 @@ module pws_tile_map (
   // AXI window answers, with an error during reset and initialization
   always_ff @(posedge clk) begin
     if (rst) begin
-      map_ack_toggle <= map_req_toggle;
+      if (~ctl_rst) begin
+        map_ack_toggle <= map_req_toggle;
+      end
       map_err <= 1'b1;
       map_rdata <= '0;
       axi_read_wait <= 1'b0;
       axi_half <= 1'b0;
     end else if (~init_done) begin
-      map_ack_toggle <= map_req_toggle;
+      if (~ctl_rst) begin
+        map_ack_toggle <= map_req_toggle;
+      end
       map_err <= 1'b1;
+    end else if (ctl_rst) begin
+      axi_read_wait <= 1'b0;
     end else if (axi_read_wait) begin
       axi_read_wait <= 1'b0;
       map_rdata <= axi_half ? read_data[63:32] : read_data[31:0];
