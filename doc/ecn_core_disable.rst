@@ -8,7 +8,8 @@ The RTL, testbench and scripts of release 1.2 stay as they are and still
 rebuild its database. The RTL and testbench change is the patch
 ``eco/core_disable.patch``, which ``make`` applies to a copy of the checkout
 under ``build/``, and the netlist change is the script ``flow/eco_core_disable.tcl``
-on release 1.2's final database.
+on release 1.2's final database. These run at commit 52b402f. Release 1.4
+carries the change in its RTL and is laid out from it, with the rules below.
 
 Register
 --------
@@ -33,7 +34,8 @@ SLVERR. CORE_DISABLE answers OKAY to reads and writes, in every state of the
 core domain, like CTRL. It ignores ``ctl_wstrb`` and takes the whole word.
 Reserved bits read as zero and ignore writes. The control reset alone resets
 it, and a write taken at the edge that first samples ``ctl_rst_n`` low is
-undone, as for CTRL.
+undone, as for CTRL. The core applies the value of the last write as its mask
+of disabled cores, which only a reset of both domains together clears.
 
 Placement
 ---------
@@ -73,8 +75,8 @@ Timing of a write
 -----------------
 
 Let A be the ``clk`` edge that takes a write of CORE_DISABLE (a ``ctl_clk``
-edge). The core domain holds a copy of the register that is loaded at every
-``clk`` edge, so it takes the new value at edge A+1.
+edge). The core domain holds the mask, which it loads from the register on
+each write, so it takes the new value at edge A+1.
 
 * A placement taken at edge A+1 or earlier uses the old value.
 * A placement taken at edge A+2 or later uses the new value. A stamp that waits
@@ -89,29 +91,28 @@ edge). The core domain holds a copy of the register that is loaded at every
 Resets
 ------
 
-A core reset alone leaves CORE_DISABLE as it is. It discards every stamp that
-was taken, including one that waits for placement, as before, and the
-rasterizer offers them again after the reset. Once the map is initialized,
-new tiles are placed by the register's value at once.
+A core reset alone leaves CORE_DISABLE and the mask as they are. It discards
+every stamp that was taken, including one that waits for placement, as
+before, and the rasterizer offers them again after the reset. Once the map is
+initialized, new tiles are placed by the mask at once.
 
 A control reset alone returns CORE_DISABLE to 0 at the edge at which the rest
-of the control domain is reset (edge E+1 of that domain). The core domain's
-copy follows one ``clk`` edge later, and a stamp that waits because every core
-is disabled is placed from the ``clk`` edge after that. Stamps, warps and fences
-keep flowing through the control reset.
+of the control domain is reset (edge E+1 of that domain), as the change
+request asks. The mask in the core domain stays as it was until the next
+write, so no placement changes. Stamps taken before the reset can wait for
+placement behind a fence, a staging stall or a release for as long as the
+shader cores take, and they stay off a disabled core. Stamps, warps and fences
+keep flowing through the control reset, and a stamp that waits because every
+core is disabled keeps waiting until a write enables a core.
 
-The reset value is that of the change request, so a control reset alone
-enables every core again while stamps flow, and new tiles can then be placed
-on a core that failed test. Two rules for the system follow:
-
-* At power-up, with both resets released together, the boot code writes
-  CORE_DISABLE before the map is initialized. A write whose response appears
-  by edge R+158 (``rst_n`` released at R) acts before ``stamp_ready`` can rise
-  at R+160.
-* A control reset alone on a cluster with a disabled core is applied with the
-  rasterizer's ``stamp_valid`` held low from the reset until the response to
-  the CORE_DISABLE write that follows it. Otherwise tiles placed in that time
-  may go to the disabled core.
+A reset of both domains together clears the mask. The system then follows
+one rule: at power-up the boot code writes CORE_DISABLE while the map is
+initialized, so that its response appears by edge R+131 (``rst_n`` released
+at R). ``stamp_ready`` rises at edge R+130, the first stamp is taken at R+131
+and placed at R+134, and a write taken at edge A is used from A+2. After a
+control reset alone no write is needed. CORE_DISABLE reads 0 until it is
+written again, so software that reads it back writes it again with the same
+value.
 
 Limits of the change
 --------------------
@@ -156,8 +157,9 @@ RTL
 
 ``pws_ctl`` holds CORE_DISABLE on ``ctl_clk`` beside CTRL, decodes word 3 for
 write, read and both responses, and drives the value to the core domain.
-``pws_resident`` keeps the copy ``core_disabled`` on ``clk``, loaded at every
-edge without reset, and masks with it, and with nothing else:
+``pws_resident`` keeps the mask ``core_disabled`` on ``clk``, loaded from the
+register by a write strobe from ``pws_ctl`` and cleared when both resets are
+asserted, and masks with it, and with nothing else:
 
 * the free flag of each core (``free_core``), which feeds the home-core test,
   the any-free test and so the release request,
@@ -172,7 +174,7 @@ edge without reset, and masks with it, and with nothing else:
   and the flush of the next cycle closed an open warp on a core enabled in
   that cycle.
 
-The copy is a registered, already-masked view for the decision stage, so the
+The mask is a registered, already-masked view for the decision stage, so the
 mask adds one gate after a register output or a comparison, and no gate after
 the slot compare that sets the block's worst path.
 

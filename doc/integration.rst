@@ -241,8 +241,8 @@ first ``ctl_clk`` edge that samples ``ctl_rst_n`` high.
      - Second rising edge of ``ctl_clk_out`` after a full reset. At power-up ``ctl_rst_n`` is still low here.
    * - R+4
      - Credits and completions are counted from this edge on. The shader cores may return their first credits here, and a credit at R+4 is counted.
-   * - R+160
-     - ``stamp_ready`` has risen, with ENABLE set. The map is initialized in the 128 cycles after the core leaves reset.
+   * - R+130
+     - The map is initialized. STATUS reads MAP_READY = 1, counter and map accesses answer OKAY, and with ENABLE set ``stamp_ready`` is high.
    * - Rc+1
      - Last edge with the AXI ready outputs held low.
    * - Rc+8
@@ -252,27 +252,19 @@ The shader cores must reset their dispatch state with ``rst_n``, return their
 buffer depth as credits no earlier than R+4, and never hold more than 63
 credits with a copy. They send no completion before R+4.
 
-Release 1.3
------------
+Per-core disable
+----------------
 
-Release 1.3 adds CORE_DISABLE (offset 0x00C), which keeps new tiles off the
-cores whose bits are set, as an ECO on release 1.2's database. Ports, pins,
-pin order, outline, placement of every cell of release 1.2 and the clock tree
-are unchanged, so the abstract, the pin order and the port budgets of release
-1.2 stand. The views of release 1.3 are written by ``make core-disable-checks``
-into ``build/views_core_disable`` from the ECO's final database, and its
-timing models replace those of release 1.2. The interface of release 1.3 is
-the patched *Pixel wave scheduler interface* in ``build/core_disable``.
-
-CORE_DISABLE is reset to 0 by a control reset alone, while stamps keep
-flowing, so a cluster that ships with a disabled core must:
-
-* at power-up, write CORE_DISABLE while the map is initialized, so that the
-  write response appears by edge R+158, before ``stamp_ready`` can rise at
-  R+160,
-* hold ``stamp_valid`` low from a control reset alone until the response to
-  the CORE_DISABLE write that follows it. Tiles taken in that time may
-  otherwise be placed on the disabled core.
+CORE_DISABLE (offset 0x00C) keeps new tiles off the cores whose bits are set.
+The core applies the value of the last write as its mask of disabled cores. A
+control reset alone returns the register to 0 and leaves the mask as it was,
+and only a reset of both domains clears the mask. A cluster that ships with a
+disabled core must therefore write CORE_DISABLE at power-up while the map is
+initialized, so that the write response appears by edge R+131. ``stamp_ready``
+rises at R+130 and the first stamp is placed at R+134. A control reset alone
+needs no write, since stamps can flow through it. Software that reads the
+register back writes it again after a control reset, because it reads 0
+until then.
 
 A write is used by every placement from the second ``clk`` edge after the edge
 that takes it, which is no later than the edge that takes its response. A

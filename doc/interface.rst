@@ -302,9 +302,10 @@ every edge at which ``stamp_valid`` and ``stamp_ready`` are both high.
 only at an edge that takes a stamp. The block holds up to five stamps that
 have been taken and not yet placed, one in the input register and four in a
 stamp buffer, which includes the stamps in the lookup and decision stages.
-``stamp_ready`` is a register output. It is high only when at most one stamp
-waited behind the lookup stage at the edge before, so while the lookup and
-decision stages are held at most three more stamps are taken. Stamps are
+``stamp_ready`` is a register output. It is high exactly when the core is out
+of reset, the map is initialized, ENABLE is set and at most one stamp waited
+behind the lookup stage at the edge before, so while the lookup and decision
+stages are held at most three more stamps are taken. Stamps are
 handled strictly in the order taken, and a stamp that stalls holds every stamp
 behind it.
 
@@ -387,7 +388,10 @@ quads) and its covered quads go to the slot's open warp. The stamp at the head
 stalls while any of these holds:
 
 * its slot's count plus 4 exceeds 1023 (the count is 10 bits),
-* its core's staging holds fewer than two free warps,
+* its core's staging holds fewer than two free warps, not counting the one
+  that the stamp placed in the cycle before may take, where the core is that
+  of its slot or, for a tile that is not resident, the core that the placement
+  rules choose (such a tile waits, and is not migrated for lack of staging),
 * its tile is resident and finished, and its fence has not yet been raised,
 * its tile is not resident and no slot is free,
 * an AXI map access holds the map lookup in that cycle (one cycle per access).
@@ -397,22 +401,24 @@ The stall conditions apply to every stamp, covered or not. A core holds at most
 is a guard that ordinary traffic cannot reach.
 
 With ``TIMEOUT`` at 0 an open warp closes only when it is full, at tile end or
-on a release, and each open warp holds one staging warp. A core therefore needs
+on a release, and each open warp holds one staging warp. An open warp takes
+its staging warp with its first covered quad. A core therefore needs
 at least ``SLOTS`` + 2 staging warps, or a stamp can wait for ever for two free
 ones while every slot of its core holds an open warp. The 32 staging warps of a
 core meet this for every legal ``SLOTS``.
 
 A stamp of a finished tile waits for that tile's fence and then starts a new
-pass in a new allocation. It is placed as a new tile at the earliest in the
-cycle that begins at the edge by which ``fence_valid`` for the earlier pass
-appears. ``stamp_tile_end`` marks the tile finished after its stamp is counted,
+pass in a new allocation. It is placed as a new tile in the cycle that begins
+at the edge by which ``fence_valid`` for the earlier pass appears, unless
+another stall condition holds. ``stamp_tile_end`` marks the tile finished after its stamp is counted,
 whether or not the stamp has covered quads.
 
 Warps
 -----
 
 Every resident slot has its own open warp, so stamps of several tiles can
-interleave on one core without closing each other's warps. Covered quads fill
+interleave on one core without closing each other's warps. An open warp takes
+its staging warp with its first covered quad. Covered quads fill
 the open warp in order, so a warp of n quads holds them in positions 0 to n-1. A
 warp holds quads of one tile and one draw ID only. An open warp closes when one
 of these happens:
@@ -448,14 +454,17 @@ close is held back by these limits closes in a later cycle and takes no
 further quads. If a stamp of its tile reaches it first, the warp closes
 before that stamp's quads, as on a draw change, and those quads open the next
 warp. A held-back close has no latency bound of its own, since it waits for
-other closes of its core. A new
-``TIMEOUT`` value applies to counts that start after it is written. For a warp
-already open when ``TIMEOUT`` is written the close time is left free, so the
-testbench writes ``TIMEOUT`` only while no warp is open.
+other closes of its core.
+
+A new ``TIMEOUT`` value applies to counts that start after it is written. For a
+warp already open when ``TIMEOUT`` changes the close time is left free, so the
+testbench changes ``TIMEOUT`` only while no warp is open. A write of the same
+value, or a control reset with ``TIMEOUT`` already 64, changes nothing.
 
 Quad order is kept within a tile. Covered quads go out in stamp order, and
 within a stamp in the order quad 0 to quad 3. Each core dispatches its closed
-warps in the order in which they closed, and all warps of one tile pass go to
+warps in the order in which they closed, and warps of different tiles that
+close in one cycle may go out in either order. All warps of one tile pass go to
 one core, except that after a release the rest of the pass can go to another
 core once all earlier quads have completed.
 
@@ -471,7 +480,8 @@ dispatch field while ``disp_valid`` is low, carry no meaning.
 
 The block grants a warp every second cycle, so ``disp_valid`` can stay high
 every cycle. A grant goes round-robin to the next core after the last granted
-one that has a closed warp, at least one credit and a free warp ID. At the grant
+one that has a closed warp, at least one credit and a free warp ID. After a
+core reset the first grant goes to the lowest core that can be granted. At the grant
 the core's credit count falls by one and a warp ID is taken from the core's 64.
 Which free ID is taken is left free. An ID stays in flight until its completion
 is taken and is not given to another warp before then.
@@ -579,7 +589,7 @@ bits read as zero and ignore writes.
      - STATUS
      - RO
      - see text
-     - Bit 0 MAP_READY (core out of reset and map initialized), bit 1 CORE_RESET (core held in reset).
+     - Bit 0 MAP_READY (core out of reset and map initialized, from edge R+130 under Resets), bit 1 CORE_RESET (core held in reset).
    * - 0x00C
      - CORE_DISABLE
      - RW
@@ -633,8 +643,10 @@ was until the next write, and only a reset of both domains together clears
 the mask. STATUS reads 0x2 while
 the core is in reset, 0x0 while the map is initialized and 0x1 after that. The
 counters are 32 bits, wrap, and are reset by the core reset only. A counter
-read while events occur returns a value taken between the read's acceptance and
-its response, so the testbench compares counters when traffic is idle.
+read accepted at ``clk`` edge A returns the count as it stood before that edge.
+It includes every stamp taken, stall edge, placement and grant at edge A-2 or
+earlier, and every fence that appears, credit and completion taken by edge
+A-3, and no later event.
 
 Map word w holds half w[0] of map row w[7:1], where half 0 is row bits 31:0.
 After a core reset every entry holds bits 1:0 of its tile ID, so every word reads
@@ -655,9 +667,12 @@ AXI behaviour
 
 ``ctl_awready`` and ``ctl_wready`` rise together, for one cycle, after an edge
 at which ``ctl_awvalid`` and ``ctl_wvalid`` are both high and no write response
-is waiting. The slave therefore takes address and data at one edge and waits
-for both. ``ctl_arready`` rises for one cycle after an edge at which
-``ctl_arvalid`` is high and no read response is waiting. One write and one read
+is waiting (a response taken at that edge no longer waits, and a map write
+whose response has not appeared still does). The slave therefore takes
+address and data at one edge and waits for both. ``ctl_arready`` rises for one
+cycle after an edge at which ``ctl_arvalid`` is high and no read response is
+waiting (a response taken at that edge no longer waits, and a map read whose
+response has not appeared still does). One write and one read
 can be outstanding at a time.
 
 ``ctl_bvalid`` or ``ctl_rvalid`` rises by the edge after acceptance for every
@@ -764,7 +779,9 @@ from edge E+1 while its domain is in reset. In particular:
 
 * a stamp, completion or credit taken at edge E has no effect,
 * a CTRL, TIMEOUT or CORE_DISABLE write taken at edge E is undone by the
-  reset, and a map write taken at edge E may or may not reach the map,
+  reset, and a map write taken at edge E may or may not reach the map. A map
+  write accepted earlier whose response has not appeared may or may not reach
+  the map either,
 * ``fence_valid`` and ``disp_valid`` are low from edge E+1. A fence that
   appears by edge E is genuine. A beat 0 that appears by edge E may lack its
   beat 1, and the shader cores, which reset their dispatch state at the same
@@ -794,7 +811,8 @@ edges.
 Let R be the first ``clk`` edge that samples ``rst_n`` high. The core runs from
 edge R+2. Credits and completions are counted from edge R+4 (the shader cores
 send none earlier). The map is initialized in the 128 cycles after the core
-leaves reset, and with ENABLE set ``stamp_ready`` rises by edge R+160. Stamps of
+leaves reset. From edge R+130 STATUS reads MAP_READY = 1, counter and map
+accesses answer OKAY, and with ENABLE set ``stamp_ready`` is high. Stamps of
 every tile then start new passes, and tiles that were in flight at the reset
 never raise their fence.
 
@@ -840,7 +858,9 @@ outputs low while ``ctl_rst_n`` is low.
 
 On a cluster with a disabled core the boot code must write CORE_DISABLE at
 power-up while the map is initialized, so that its response appears by edge
-R+158, before ``stamp_ready`` can rise. A control reset alone needs no write,
+R+131. ``stamp_ready`` rises at edge R+130, the first stamp is taken at R+131
+and placed at R+134, and a write taken at edge A is used by placements from
+edge A+2. A control reset alone needs no write,
 since the core keeps its mask and stamps may flow through it. CORE_DISABLE then
 reads 0 until it is written again, so software that reads the register back
 writes it again after the reset, with the same value.
@@ -891,4 +911,4 @@ Concurrent requests
    * - A CORE_DISABLE write and a placement close together
      - A placement taken at edge A+1 or earlier after the write's edge A uses the old value, one taken at A+2 or later the new value.
    * - A CTRL write of ENABLE = 0
-     - No stamp is taken at a ``clk`` edge after the write response appears. Stamps already taken drain.
+     - No stamp is taken after edge A+1, where A takes the write, so none once the master can take the response. Stamps already taken drain.

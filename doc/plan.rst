@@ -69,7 +69,7 @@ the right slot. ``SLOTS`` moves the size most and trades only the stall rate.
      - Event registers and seven 32-bit event counters on ``clk``, with the sum of up to five errors a cycle.
    * - ``pws_ctl``
      - 1
-     - AXI4-Lite slave, CTRL and TIMEOUT, map window requests, on ``ctl_clk``.
+     - AXI4-Lite slave, CTRL, TIMEOUT and CORE_DISABLE, map window requests, on ``ctl_clk``.
    * - ``pws_clock_div``
      - 1
      - Divide-by-two toggle and clock gate for ``ctl_clk`` and ``ctl_clk_out``, full-reset stop, both reset samplers.
@@ -153,6 +153,19 @@ map access waits for an idle write register, no stamp enters the lookup stage
 while it waits, and the decision stage waits in the cycle in which the access
 takes the map.
 
+The AXI map window hands each access to the core domain by a request toggle on
+``ctl_clk`` and an acknowledge toggle on ``clk``. A control reset copies the
+acknowledge into the request, and the core starts no access and holds its
+toggle while ``ctl_rst`` is high, so the two agree when the reset ends, with or
+without an access in progress, and a control reset makes no access of its own.
+
+The decision reads a mask of disabled cores that ``pws_resident`` loads on
+each CORE_DISABLE write and clears only when both resets are asserted. A
+disabled core has no free slot, is never the least-loaded core and has no
+slot that can be released. The mask is kept through a control reset alone,
+because stamps taken before it can wait for placement for as long as the
+shader cores take.
+
 The lookup stage compares its stamp with every valid slot in every cycle in
 which the stamp is there, so a stamp that waits in it sees every change. The
 map macro is read once, at the edge at which the stamp enters the stage, and
@@ -182,7 +195,11 @@ edge as a release, and RELEASES still counts the release. Every cycle in which
 a new tile finds no free slot also raises a flush to the packers at the next
 edge. Each packer closes at most one open warp per cycle for a flush or a
 timeout, lowest slot first. It never closes the warp that its stamp reaches in
-that cycle, and closes none in a cycle in which its stamp closes two warps.
+that cycle, and closes none in a cycle in which its stamp closes two warps,
+because the ready queue takes two closed warps a cycle. A warp whose timeout
+passes without a close is marked expired by its count, which has reached 0,
+and a stamp of its tile closes it first, as on a draw change, so it takes no
+quads after its timeout.
 
 A stamp needs at most one new staging warp. The decision asks for two free
 ones in the stamp's core, because the stamp in the packer stage can take one in
