@@ -167,11 +167,11 @@ module pws_tile_map (
   end
 
   // AXI window answers, with an error during reset and initialization
+  // A reset of both domains clears the acknowledge, and the control side then
+  // copies it, so the toggles start known and equal.
   always_ff @(posedge clk) begin
     if (rst) begin
-      if (~ctl_rst) begin
-        map_ack_toggle <= map_req_toggle;
-      end
+      map_ack_toggle <= ~ctl_rst & map_req_toggle;
       map_err <= 1'b1;
       map_rdata <= '0;
       axi_read_wait <= 1'b0;
