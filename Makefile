@@ -135,6 +135,7 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan-bad ODB=$(PLACED_GP)
 	signoff run signoff/pws.toml --early $(PLACED_GP) --out $(SIGNOFF_OUT)/early
 	$(MAKE) --no-print-directory check-latency check-latency-bad check-gating-bad check-xstate check-xstate-bad
+	$(MAKE) --no-print-directory bench-slots
 	$(MAKE) --no-print-directory clock-report-bad picture-bad
 	$(MAKE) --no-print-directory check-vt check-vt-bad VT_ODB=$(PLACED_GP)
 

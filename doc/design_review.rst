@@ -9,7 +9,8 @@ fixed plan. Row 21 came from the gate-level simulation of the first routed
 run (*route-s9*). Rows 22 to 26 came from the review of the change notice for
 the per-core disable (release 1.3, ``doc/ecn_core_disable.rst``) by a reviewer
 who had the requirements, the released specification and the notice only, and
-row 27 from the bench of that change. Bench runs are named by their ``test`` plusarg. Model runs are
+row 27 from the bench of that change. Rows 28 to 30 are faults of release 1.3
+found at the ports, mended in the RTL of release 1.4. Bench runs are named by their ``test`` plusarg. Model runs are
 named as in ``model/run_models.sh``, where ``fence_msg`` checks the message
 model ``model/murphi/pws_fence_msg.m`` and ``resident_pipe`` the pipeline model
 ``model/murphi/pws_resident_pipe.m``. The other model runs remove one rule
@@ -133,8 +134,8 @@ stage or sign-off run that checks them.
    * - 22
      - Core 3 failed test and CORE_DISABLE reads 0x8. A control reset alone returns the register to 0 while stamps keep flowing, and no AXI access is possible until the reset ends, so new tiles homed on core 3 are placed there. Their warps go to the failed core, their fences never come, and the block stalls. Power-up has the same hole, since ENABLE resets to 1.
      - High
-     - The reset value and domain are those of the change request and stay. The notice and the interface give two rules for the system: at power-up the boot code writes CORE_DISABLE while the map is initialized (a response by edge R+158 acts before ``stamp_ready`` can rise), and a control reset alone on a cluster with a disabled core is applied with ``stamp_valid`` held low until the response to the write that follows it.
-     - ``test=ctl_reset`` (register 0 after a control reset alone in mid-traffic, waiting tile placed, write in the first cycle after the reset), ``test=axi`` (writes during map initialization)
+     - The register's reset value and domain are those of the change request and stay. The core applies the value of the last write as its mask, which a control reset alone leaves as it was and only a reset of both domains clears (release 1.4, row 30). At power-up the boot code writes CORE_DISABLE while the map is initialized, with its response by edge R+131.
+     - ``test=ctl_reset`` (register 0 and mask kept after a control reset alone in mid-traffic, write in the first cycle after the reset), ``test=axi`` (writes during map initialization)
    * - 23
      - The nets to edit are found by random simulation. A net whose function differs from the flag only in rare states, such as a fence term next to a slot's zero flag, could be taken for it, and masking all its loads would keep a disabled core's finished tile from ever raising its fence.
      - Medium
@@ -160,3 +161,18 @@ stage or sign-off run that checks them.
      - Medium
      - The release request needs an enabled core, so a stamp that waits with every core disabled closes no warp.
      - ``test=stalls`` (no warp closes across the enable write)
+   * - 28
+     - ``TIMEOUT`` = 7, tiles X and W new on one core. X has one covered quad at edge t0, and W's stamp at t0+7 fills its warp and ends its tile, so its two closes fall in X's expiry cycle and the picker closes nothing. X's stamp at t0+8 joined the expired warp and restarted its count, so X went out as one warp of two quads instead of two of one.
+     - Medium
+     - A warp whose count has reached 0 with quads in it is expired and takes no further quads. A stamp of its tile closes it first, as on a draw change, and the picker never closes a warp that its stamp closes.
+     - ``test=timeout`` (the sequence above on cores 0 and 3, and an expiry beside a draw-change and tile-end close followed by a covered stamp at gap ``TIMEOUT`` + 1), ``make bench-slots`` at ``SLOTS`` = 24
+   * - 29
+     - After an odd number of map accesses the acknowledge toggle is 1, and a control reset alone set the request toggle to 0. The core then read map word 0 of its own accord and held the stamp lookup for a cycle, so ``stamp_ready`` fell for two edges and a stamp taken at its expiry edge opened a new warp. A reset that cut an access did the same when the core answered after it.
+     - Medium
+     - A control reset copies the acknowledge toggle into the request toggle, and the core starts no access and holds its toggle while ``ctl_rst`` is high, so both sides agree when the reset ends.
+     - ``test=ctl_reset`` (a control reset after a map read under stamps at every edge, resets that cut a map read one to three edges after it is taken, and a read held from Rc), ``make bench-slots`` at ``SLOTS`` = 24
+   * - 30
+     - Core 3 disabled at power-up, core 0 holds its completions and new tiles of core 3 wait behind a fence. A control reset alone set the core's mask to 0 from the second edge after E+1, so the waiting tiles were placed on core 3 after the reset even with ``stamp_valid`` held low until the rewrite of CORE_DISABLE. No rule for the system can close this, since stamps already taken can wait for as long as the shader cores take.
+     - High
+     - The core loads its mask on each CORE_DISABLE write and keeps it through a reset of either domain alone. Only a reset of both domains clears it. The register still reads 0 after a control reset.
+     - ``test=ctl_reset`` (the sequence above with a rewrite after the reset, and with stamps flowing through it and no rewrite), ``make bench-slots`` at ``SLOTS`` = 24

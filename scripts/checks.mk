@@ -28,9 +28,10 @@ BUS_DOC ?= doc/bus_plan.rst
 BUS_PLACED_ODB ?= $(CHECK_RESULTS)/3_place.odb
 
 .PHONY: checks check-xstate check-xstate-bad check-vt check-vt-bad check-latency check-latency-bad \
-	check-latency-netlist check-latency-netlist-bad check-scan check-scan-bad bus-plan bus-plan-bad check-gating-bad
+	check-latency-netlist check-latency-netlist-bad check-scan check-scan-bad bus-plan bus-plan-bad check-gating-bad \
+	bench-slots
 
-checks: check-xstate check-vt check-latency check-latency-netlist check-scan bus-plan
+checks: check-xstate check-vt check-latency check-latency-netlist check-scan bus-plan bench-slots
 
 # four-state reset
 check-xstate:
@@ -55,6 +56,11 @@ check-vt-bad:
 	! VT_ODB=$(abspath $(CHECK_WORK))/vt-bad/missing.odb VT_LIMIT=$(VT_LIMIT) $(CHECK_OPENROAD) scripts/check_vt.tcl \
 		> $(CHECK_WORK)/vt-bad/missing.log 2>&1
 	grep "^VT FAIL: database .* not found" $(CHECK_WORK)/vt-bad/missing.log
+
+# the directed runs of the timeout, control reset and disable cases at SLOTS = 24
+bench-slots:
+	SLOTS=24 BENCH_SLOTS_WORK=$(CHECK_WORK)/bench_slots_24 FLOW_HOME=$(FLOW_HOME) \
+		scripts/bench_slots.sh '+test=timeout' '+test=ctl_reset' '+test=random +seed=1'
 
 # latencies
 check-latency:

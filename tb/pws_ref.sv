@@ -31,7 +31,11 @@ module pws_ref (
   input logic         latency_check
 );
 
+`ifdef PWS_BENCH_SLOTS
+  localparam int SLOTS = `PWS_BENCH_SLOTS;
+`else
   localparam int SLOTS = 9;
+`endif
   localparam int TILES = 4096;
   localparam int SERIALS = 1 << 18;
   localparam int PASSES = 1 << 15;
@@ -168,6 +172,10 @@ module pws_ref (
   int worst_grant_latency = -1;
   int last_warp [4];
   int last_close_edge [4];
+  int last_beat_edge [4];
+
+  // tiles whose next timeout close the bench holds back behind other closes of their core
+  bit close_held [TILES];
 
   task automatic fail(input string reason);
     $display("BENCH FAIL cycle %0d: %s", cycle, reason);
@@ -191,6 +199,7 @@ module pws_ref (
       tile_first_beat_edge[t] = -1;
       tile_last_core[t] = -1;
       map_core[t] = t[1:0];
+      close_held[t] = 0;
     end
     resident.delete();
     for (int s = 0; s < SERIALS; s++) begin
@@ -206,6 +215,7 @@ module pws_ref (
       in_flight[c] = 0;
       last_warp[c] = -1;
       last_close_edge[c] = -1;
+      last_beat_edge[c] = -1000;
       queue_write_edge[c].delete();
     end
     grant_edge.delete();
@@ -315,6 +325,10 @@ module pws_ref (
     map_core[tile] = core;
   endtask
 
+  task automatic note_held_close(input int tile);
+    close_held[tile] = 1;
+  endtask
+
   task automatic note_timeout_write(input int from, input int to);
     timeout_from.push_back(from);
     timeout_to.push_back(to);
@@ -341,6 +355,10 @@ module pws_ref (
   // core disable history
   task automatic disable_write_offered(input int edge_number);
     if (disable_open < 0) disable_open = edge_number;
+  endtask
+
+  task automatic disable_write_dropped();
+    disable_open = -1;
   endtask
 
   task automatic note_disable(input logic [3:0] value, input int from, input int to);
@@ -816,6 +834,8 @@ module pws_ref (
     int next_covered = -1;
     int timeout = timeout_cycles;
     bit after = 0;
+    bit held = 0;
+    int due;
     string reason = "";
 
     if (count == 8) begin
@@ -871,6 +891,8 @@ module pws_ref (
         end else begin
           legal = 1;
           closing = expiry;
+          held = close_held[tile];
+          close_held[tile] = 0;
         end
       end
     end
@@ -890,10 +912,18 @@ module pws_ref (
       end
       last_close_edge[core] = closing;
     end
-    if (latency_check && closing >= 0 && beat_edge - closing > worst_stamp_latency) worst_stamp_latency = beat_edge - closing;
-    if (latency_check && closing >= 0 && beat_edge - closing > STAMP_TO_BEAT) begin
-      fail($sformatf("tile %0d: first beat at cycle %0d, %0d cycles after the closing stamp or expiry at cycle %0d (bound %0d)",
-                     tile, beat_edge, beat_edge - closing, closing, STAMP_TO_BEAT - 1));
+
+    // a held-back close has no bound, and a warp queued behind another of its core goes out two edges after it
+    if (held) closing = -1;
+    due = closing + STAMP_TO_BEAT;
+    if (last_beat_edge[core] + 2 > due) due = last_beat_edge[core] + 2;
+    last_beat_edge[core] = beat_edge;
+    if (latency_check && closing >= 0 && due == closing + STAMP_TO_BEAT && beat_edge - closing > worst_stamp_latency) begin
+      worst_stamp_latency = beat_edge - closing;
+    end
+    if (latency_check && closing >= 0 && beat_edge > due) begin
+      fail($sformatf("tile %0d: first beat at cycle %0d, %0d cycles after the closing stamp or expiry at cycle %0d (due by cycle %0d)",
+                     tile, beat_edge, beat_edge - closing, closing, due - 1));
     end
     if (latency_check && closing >= 0 && written >= 0) begin
       if (written - closing > worst_queue_latency) worst_queue_latency = written - closing;

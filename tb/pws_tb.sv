@@ -2,7 +2,11 @@
 
 module pws_tb;
 
+`ifdef PWS_BENCH_SLOTS
+  localparam int SLOTS = `PWS_BENCH_SLOTS;
+`else
   localparam int SLOTS = 9;
+`endif
   localparam int BUFFER_DEPTH = 16;
   localparam int HOLD = -1;
   localparam int DEFAULT_DELAY = -2;
@@ -128,6 +132,10 @@ module pws_tb;
     .scan_in         (scan_in),
     .scan_out        (scan_out)
   );
+
+`ifdef PWS_BENCH_SLOTS
+  defparam dut.SLOTS = SLOTS;
+`endif
 
   // design registers named by the specification for the internal events.
   // They are read only in a build with PWS_INTERNAL_EVENTS defined, because the
@@ -259,6 +267,7 @@ module pws_tb;
   int     tile_stamp_count [4096];
   int     tile_cursor [4] = '{0, 0, 0, 0};
   int     serial = 1;
+  bit     stamp_hold = 0;
 
   initial begin
     for (int t = 0; t < 4096; t++) begin
@@ -279,7 +288,20 @@ module pws_tb;
       if (tile_first_take[stamp_tile] < 0) tile_first_take[stamp_tile] = cycle;
       else if (tile_second_take[stamp_tile] < 0) tile_second_take[stamp_tile] = cycle;
     end
-    if (!stamp_valid || stamp_ready) begin
+    if (stamp_hold) begin
+      if (stamp_valid && !stamp_ready) begin
+        stamp_t offered;
+        offered.tile = stamp_tile;
+        offered.tile_end = stamp_tile_end;
+        offered.quads = stamp_quad;
+        offered.delay = 0;
+        offered.at_edge = -1;
+        if (next_loaded) stamp_queue.push_front(next_stamp);
+        stamp_queue.push_front(offered);
+        next_loaded = 0;
+      end
+      stamp_valid <= 1'b0;
+    end else if (!stamp_valid || stamp_ready) begin
       if (!next_loaded && stamp_queue.size() > 0) begin
         next_stamp = stamp_queue.pop_front();
         next_wait = next_stamp.delay;
@@ -610,7 +632,10 @@ module pws_tb;
     rst_sampled <= rst_n;
     rst_low_run = rst_n ? 0 : rst_low_run + 1;
     if (!rst_n && !ctl_rst_n) begin
-      if (both_low_since < 0) both_low_since = cycle;
+      if (both_low_since < 0) begin
+        both_low_since = cycle;
+        full_reset_seen(cycle);
+      end
     end else begin
       both_low_since = -1;
     end
@@ -995,16 +1020,21 @@ module pws_tb;
     reference.note_timeout_write(start, cycle + 2);
   endtask
 
-  // expected CORE_DISABLE
+  // expected CORE_DISABLE, and the mask of disabled cores that placements use
   logic [3:0] core_disable = '0;
+  logic [3:0] core_mask = '0;
   int ctl_reset_cycle = -1;
 
-  // the register returns to 0 at control edge E+1 and the core copy one clk edge later, so placements use 0 from
-  // clk edge E+4 on
+  // a control reset alone returns the register to 0 and leaves the mask as it was
   task automatic control_reset_seen(input int edge_number);
     ctl_reset_cycle = edge_number;
     core_disable = '0;
-    reference.note_disable(4'b0000, edge_number, edge_number + 4);
+  endtask
+
+  // only a reset of both domains together clears the mask, and the core is in reset, so nothing is placed meanwhile
+  task automatic full_reset_seen(input int edge_number);
+    core_mask = '0;
+    reference.note_disable(4'b0000, edge_number, edge_number);
   endtask
 
   task automatic write_core_disable_now(input logic [31:0] value, input logic [3:0] strobe, input string what,
@@ -1014,10 +1044,17 @@ module pws_tb;
     axi_write_now(address, value, strobe, response);
     if (response == OKAY) begin
       core_disable = value[3:0];
+      core_mask = value[3:0];
       reference.note_disable(value[3:0], axi_accept_cycle + 2, axi_accept_cycle + 2);
     end else if (response != NO_RESPONSE) begin
       fail($sformatf("%s: write of %h to CORE_DISABLE answered %0d", what, value, response));
-      reference.note_disable(core_disable, axi_accept_cycle, axi_accept_cycle + 2);
+      reference.note_disable(core_mask, axi_accept_cycle, axi_accept_cycle + 2);
+    end else if (axi_accept_edge >= 0) begin
+      // taken before a control reset cut its response: the mask loads, the register is reset
+      core_mask = value[3:0];
+      reference.note_disable(value[3:0], axi_accept_cycle + 2, axi_accept_cycle + 2);
+    end else begin
+      reference.disable_write_dropped();
     end
   endtask
 
@@ -1170,6 +1207,15 @@ module pws_tb;
     timeout_cycles = 8'd64;
     enable_bit = 1;
     enable_off_edge = -1;
+  endtask
+
+  // ctl_rst_n low for the given number of ctl_clk edges
+  task automatic control_reset_pulse(input int edges);
+    control_reset_assert();
+    repeat (edges) @(posedge ctl_clk_out);
+    after_edge();
+    ctl_rst_n = 1'b1;
+    after_control_reset();
   endtask
 
   // traffic: one stream per core, each a run of tiles of pass_length full stamps, interleaved
@@ -1773,7 +1819,7 @@ module pws_tb;
     if (warp_sizes(tile) != expected) begin
       fail($sformatf("timeout, %s: tile %0d went out as warps of %s quads, expected %s (first stamp at cycle %0d, TIMEOUT %0d)",
                      what, tile, warp_sizes(tile), expected, start, timeout_cycles));
-    end else if (beat < close || beat - close > 12) begin
+    end else if (close >= 0 && (beat < close || beat - close > 12)) begin
       fail($sformatf("timeout, %s: first beat of tile %0d by edge %0d after the close at cycle %0d (bound 11)",
                      what, tile, beat - close - 1, close));
     end
@@ -1868,28 +1914,52 @@ module pws_tb;
     foreach (tiles[i]) push_stamp(tiles[i], 1, 16'h0, 6);
     wait_quiet("timeout, several tiles");
 
-    // expiry in the cycle of a draw-change close on the same core, with a second close right behind.
-    // Three warps of core 2 close within two cycles, so the latency bound is not checked here.
-    latency_check = 0;
-    for (int offset = -2; offset <= 2; offset++) begin
+    // expiry in the cycle of a draw-change close on the same core, with a tile-end close by the same stamp, then a
+    // covered stamp of the tile one edge after the expiry, which opens a new warp
+    for (int offset = -2; offset <= 0; offset++) begin
       int other;
-      int start;
-      tile = fresh_tile(2);
-      other = fresh_tile(2);
+      stalls = reference.stalls_seen;
       start = cycle + 20;
+      tile = fresh_home_tile(2);
+      other = fresh_home_tile(2);
+      if (offset == 0) reference.note_held_close(tile);
       push_stamp(tile, 0, covered(2), 10, 0, start);
-      push_stamp(other, 0, covered(2), 11, 0, start + timeout_cycles - 1 + offset);
-      push_stamp(other, 0, covered(2), 12);
-      push_stamp(other, 0, covered(2), 13);
-      push_stamp(tile, 1, 16'h0, 10, 4);
-      push_stamp(other, 1, 16'h0, 13);
-      wait_quiet("timeout, expiry beside two closes");
-      if (tile_first_take[tile] != start || tile_first_take[other] != start + timeout_cycles - 1 + offset) begin
-        fail($sformatf("timeout: stamps of tiles %0d and %0d taken at cycles %0d and %0d, meant %0d and %0d", tile, other,
-                       tile_first_take[tile], tile_first_take[other], start, start + timeout_cycles - 1 + offset));
+      push_stamp(other, 0, covered(2), 11, 0, start + timeout_cycles - 2 + offset);
+      push_stamp(other, 0, covered(2), 12, 0, start + timeout_cycles - 1 + offset);
+      push_stamp(other, 1, covered(2), 13, 0, start + timeout_cycles + offset);
+      push_stamp(tile, 0, covered(1), 10, 0, start + timeout_cycles + 1);
+      push_stamp(tile, 1, 16'h0, 10, 0, start + timeout_cycles + 3);
+      check_warps(tile, stalls, start, "2 1", -1, $sformatf("expiry %0d edges after a close by two of one stamp", -offset));
+      if (tile_first_take[other] != start + timeout_cycles - 2 + offset || tile_second_take[tile] != start + timeout_cycles + 1) begin
+        fail($sformatf("timeout: stamps of tiles %0d and %0d taken at cycles %0d and %0d, meant %0d and %0d", other, tile,
+                       tile_first_take[other], tile_second_take[tile], start + timeout_cycles - 2 + offset, start + timeout_cycles + 1));
       end
+      if (warp_sizes(other) != "2 2 2") fail($sformatf("timeout: tile %0d went out as warps of %s quads, expected 2 2 2", other, warp_sizes(other)));
     end
-    latency_check = 1;
+
+    // expiry held back by a full and a tile-end close of one stamp on the same core: the next stamp of the tile, one
+    // edge late, opens a new warp
+    write_timeout(7);
+    for (int c = 0; c < 4; c += 3) begin
+      int other;
+      stalls = reference.stalls_seen;
+      start = cycle + 20;
+      tile = fresh_home_tile(c);
+      other = fresh_home_tile(c);
+      reference.note_held_close(tile);
+      push_stamp(tile, 0, covered(1), 7, 0, start);
+      push_stamp(other, 0, FULL, 3, 0, start + 1);
+      push_stamp(other, 0, covered(1), 3, 0, start + 2);
+      push_stamp(other, 1, FULL, 3, 0, start + 7);
+      push_stamp(tile, 0, covered(1), 7, 0, start + 8);
+      push_stamp(tile, 1, 16'h0, 7, 0, start + 9);
+      check_warps(tile, stalls, start, "1 1", -1, $sformatf("expiry held back on core %0d", c));
+      if (tile_first_take[other] != start + 1 || tile_take_edge[other] != start + 7 || tile_second_take[tile] != start + 8) begin
+        fail($sformatf("timeout: stamps of tiles %0d and %0d not taken at their planned edges", tile, other));
+      end
+      if (warp_sizes(other) != "8 1") fail($sformatf("timeout: tile %0d went out as warps of %s quads, expected 8 1", other, warp_sizes(other)));
+    end
+    write_timeout(16);
 
     // TIMEOUT = 0 never closes
     write_timeout(0);
@@ -2163,6 +2233,144 @@ module pws_tb;
     write_core_disable(0);
   endtask
 
+  // core 3 disabled at power-up, then a control reset alone while stamps of new tiles of core 3 wait behind a fence
+  task automatic disable_kept(input bit rewrite);
+    string what = rewrite ? "ctl reset, CORE_DISABLE written again" : "ctl reset, CORE_DISABLE not written again";
+    int tile;
+    int reset_cycle;
+    expect_read(CORE_DISABLE, OKAY, 32'h8, {what, ", CORE_DISABLE before"});
+    fork
+      stream_traffic(400, 16, 4, 0);
+    join_none
+    wait_cycles(100);
+    while (traffic_running) @(posedge clk);
+    drain(what);
+    write_timeout(0);
+    tile = fresh_home_tile(0);
+    tile_delay[tile] = HOLD;
+    tiles.delete();
+    push_stamp(tile, 1, covered(4), 50);
+    push_stamp(tile, 0, covered(4), 51);
+    for (int i = 0; i < 4; i++) begin
+      tiles.push_back(fresh_home_tile(3));
+      push_stamp(tiles[i], 1, covered(4), 52);
+    end
+    wait_ready_low(8, 400, what);
+    if (rewrite) stamp_hold = 1;
+    control_reset_pulse(2);
+    reset_cycle = ctl_reset_cycle;
+    reference.note_timeout_write(reset_cycle, cycle + 40);
+    release_completions(tile, cycle + 2);
+    if (rewrite) begin
+      wait_cycles(60);
+      write_core_disable(32'h8, 4'hF, {what, ", after the reset"});
+      stamp_hold = 0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        tiles.push_back(fresh_home_tile(3));
+        push_stamp(tiles[4 + i], 1, covered(2), 53);
+      end
+    end
+    push_stamp(tile, 1, 16'h0, 51);
+    wait_quiet(what);
+    foreach (tiles[i]) begin
+      if (reference.tile_first_beat_edge[tiles[i]] < 0 || reference.tile_last_core[tiles[i]] == 3) begin
+        fail($sformatf("%s: tile %0d went to core %0d with core 3 disabled before the control reset at cycle %0d", what,
+                       tiles[i], reference.tile_last_core[tiles[i]], reset_cycle));
+      end
+    end
+    expect_read(CORE_DISABLE, OKAY, rewrite ? 32'h8 : 32'h0, {what, ", CORE_DISABLE after"});
+    expect_read(TIMEOUT, OKAY, 32'h40, {what, ", TIMEOUT after"});
+    check_counters(what);
+  endtask
+
+  // cut 0: a map read answered about 100 edges before a control reset alone, which must hold no stamp, and stamps
+  // of tiles taken at their expiry edges through and just after the reset join their warps. cut > 0: the reset cuts a map read that
+  // many ctl_clk edges after taking it. cut < 0: a map read held from edge Rc. Only that read may hold a stamp, so
+  // these cases leave out the tiles at their expiry edges.
+  localparam int ACCESS_STALLS = 2;
+
+  task automatic reset_under_stamps(input int cut);
+    string what = $sformatf("ctl reset, map access and control reset under stamps, case %0d", cut);
+    int stream [4];
+    int joined [$];
+    int joined_at [7] = '{30, 32, 34, 36, 38, 40, 80};
+    int base;
+    int stalls;
+    logic [31:0] data;
+    logic [1:0] response;
+    if (cut == 0) expect_read(MAP, OKAY, map_word(0), {what, ", map read"});
+    base = cycle + 30;
+    for (int c = 0; c < 4; c++) stream[c] = fresh_tile(c);
+    if (cut == 0) foreach (joined_at[i]) joined.push_back(fresh_home_tile(1));
+    for (int k = 0; k < 260; k++) begin
+      int j;
+      j = -1;
+      foreach (joined[i]) if (k == joined_at[i] || k == joined_at[i] + 64) j = i;
+      if (j >= 0) push_stamp(joined[j], 0, covered(1), 41, 0, base + k);
+      else push_stamp(stream[k % 4], k >= 256, FULL, 40, 0, base + k);
+    end
+    foreach (joined[i]) push_stamp(joined[i], 1, 16'h0, 41, 0, base + 260 + i);
+    while (cycle < base) @(posedge clk);
+    stalls = reference.stalls_seen;
+    while (cycle < base + 90) @(posedge clk);
+
+    if (cut == 0) begin
+      control_reset_pulse(2);
+    end else if (cut > 0) begin
+      fork
+        begin
+          logic [31:0] lost;
+          logic [1:0] answer;
+          axi_read(MAP, lost, answer);
+          if (answer != NO_RESPONSE) fail($sformatf("%s: the cut map read answered %0d", what, answer));
+        end
+        begin
+          @(posedge ctl_clk_out);
+          while (!(ctl_arvalid && ctl_arready)) @(posedge ctl_clk_out);
+          repeat (cut - 1) @(posedge ctl_clk_out);
+          control_reset_pulse(2);
+        end
+      join
+    end else begin
+      control_reset_assert();
+      repeat (2) @(posedge ctl_clk_out);
+      after_edge();
+      ctl_rst_n = 1'b1;
+      after_control_reset();
+      axi_read_now(MAP, data, response);
+      if (axi_accept_edge < ctl_release_edge + 3 || axi_accept_edge > ctl_release_edge + 8) begin
+        fail($sformatf("%s: map read held from edge Rc taken at edge Rc+%0d, expected Rc+3 to Rc+8", what,
+                       axi_accept_edge - ctl_release_edge));
+      end
+      if (response != OKAY || data != map_word(0)) begin
+        fail($sformatf("%s: map read held from edge Rc answered %0d with %h, expected %h", what, response, data, map_word(0)));
+      end
+    end
+
+    wait_stamps_sent();
+    stalls = reference.stalls_seen - stalls;
+    $display("%s: %0d stalls", what, stalls);
+    if (stalls > (cut == 0 ? 0 : ACCESS_STALLS)) begin
+      fail($sformatf("%s: %0d edges with stamp_ready low under stamps at every edge, expected at most %0d", what, stalls,
+                     cut == 0 ? 0 : ACCESS_STALLS));
+    end
+    wait_quiet(what);
+    foreach (joined[i]) begin
+      int first;
+      first = base + joined_at[i];
+      if (tile_first_take[joined[i]] != first || tile_second_take[joined[i]] != first + 64) begin
+        fail($sformatf("%s: stamps of tile %0d taken at cycles %0d and %0d, meant %0d and %0d", what, joined[i],
+                       tile_first_take[joined[i]], tile_second_take[joined[i]], first, first + 64));
+      end else if (warp_sizes(joined[i]) != "2") begin
+        fail($sformatf("%s: tile %0d went out as warps of %s quads, expected one warp of 2 (stamps 64 edges apart, TIMEOUT 64)",
+                       what, joined[i], warp_sizes(joined[i])));
+      end
+    end
+    expect_read(TIMEOUT, OKAY, 32'h40, {what, ", TIMEOUT"});
+    check_counters(what);
+  endtask
+
   // control reset alone, and the control clock across every reset
   task automatic test_ctl_reset();
     logic [31:0] data;
@@ -2171,6 +2379,9 @@ module pws_tb;
     int start;
     int tile;
     set_shader(3, 40);
+    disable_kept(1);
+    disable_kept(0);
+    write_core_disable(0);
     write_timeout(40);
 
     // mid-traffic, with an AXI write in progress
@@ -2210,6 +2421,13 @@ module pws_tb;
     stop_traffic();
     drain("ctl reset");
     check_counters("ctl reset");
+
+    // control resets beside a map access, with stamps at every edge
+    strict = 1;
+    reset_under_stamps(0);
+    for (int cut = 1; cut <= 3; cut++) reset_under_stamps(cut);
+    reset_under_stamps(-1);
+    strict = 0;
 
     // a write in the first cycle after a control reset
     control_reset_assert();
@@ -2319,7 +2537,8 @@ module pws_tb;
     drain("ctl reset, after full reset");
     check_counters("ctl reset, after full reset");
 
-    // every core disabled in mid-traffic, then a control reset: CORE_DISABLE returns to 0 and the waiting tile is placed
+    // every core disabled in mid-traffic, then a control reset: CORE_DISABLE reads 0, the waiting tile keeps waiting
+    // until a write enables its core
     write_core_disable(32'h4);
     fork
       stream_traffic(100000, 16, 4, 0);
@@ -2346,16 +2565,23 @@ module pws_tb;
     ctl_rst_n = 1'b1;
     after_control_reset();
     expect_read(CORE_DISABLE, OKAY, 0, "ctl reset, CORE_DISABLE after a control reset");
-    start = ctl_reset_cycle;
+    wait_cycles(60);
+    if (reference.tile_fence_edge[tile] >= 0 || stamp_ready) begin
+      fail($sformatf("ctl reset: tile %0d that waited with every core disabled was placed after a control reset alone", tile));
+    end
+    write_core_disable(32'hB);
+    start = axi_accept_cycle;
+    wait_cycles(12);
     if (reference.tile_last_core[tile] != 2) begin
       fail($sformatf("ctl reset: tile %0d that waited with every core disabled went to core %0d, expected its home core 2",
                      tile, reference.tile_last_core[tile]));
-    end else if (reference.tile_fence_edge[tile] < start + 6 || reference.tile_fence_edge[tile] > start + 8) begin
-      fail($sformatf("ctl reset: fence of the waiting tile at edge E+%0d of the control reset, expected E+6 to E+8",
+    end else if (reference.tile_fence_edge[tile] < start + 4 || reference.tile_fence_edge[tile] > start + 6) begin
+      fail($sformatf("ctl reset: fence of the waiting tile at edge A+%0d of the write enabling core 2, expected A+4 to A+6",
                      reference.tile_fence_edge[tile] - start));
     end
-    $display("ctl reset: waiting tile fenced at edge E+%0d of the control reset", reference.tile_fence_edge[tile] - start);
+    $display("ctl reset: waiting tile fenced at edge A+%0d of the write enabling core 2", reference.tile_fence_edge[tile] - start);
     expect_read(RELEASES, OKAY, data, "ctl reset, RELEASES through a control reset with every core disabled");
+    write_core_disable(0);
     close_open_passes();
     wait_quiet("ctl reset, traffic after every core was disabled");
     check_counters("ctl reset, every core disabled", 1);
@@ -3112,6 +3338,10 @@ module pws_tb;
       write_core_disable(32'h0000_0005, 4'hF, "axi, CORE_DISABLE write during initialization");
       expect_read(CORE_DISABLE, OKAY, 5, "axi, CORE_DISABLE written during initialization");
       expect_read(STATUS, OKAY, 0, "axi, STATUS still initializing after the CORE_DISABLE accesses");
+    end
+    if (test_name == "ctl_reset") begin
+      write_core_disable(32'h8, 4'hF, "ctl reset, CORE_DISABLE written at power-up");
+      if (axi_response_edge > core_release + 131) fail("ctl reset: CORE_DISABLE written at power-up answered after R+131");
     end
     while (!stamp_ready && cycle < 400) @(posedge clk);
 
