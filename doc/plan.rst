@@ -158,6 +158,8 @@ The AXI map window hands each access to the core domain by a request toggle on
 acknowledge into the request, and the core starts no access and holds its
 toggle while ``ctl_rst`` is high, so the two agree when the reset ends, with or
 without an access in progress, and a control reset makes no access of its own.
+A core reset alone copies the request into the acknowledge, and a reset of
+both domains clears the acknowledge, so the toggles also start known.
 
 The decision reads a mask of disabled cores that ``pws_resident`` loads on
 each CORE_DISABLE write and clears only when both resets are asserted. A
