@@ -46,7 +46,47 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
 set pws_parasitics {estimate_parasitics -global_routing}
+# scan enable nets
+# Placement leaves nets of up to 80 SE pins, routed mostly on M2 and M3. In a
+# run of the release 1.4 RTL their extracted slew came out up to 1.66 times
+# the global-route estimate (202 against 335 ps at the queue flops of
+# g_packer[3], 36 pins over 320 ps), which the ECO cannot repair over a read
+# SPEF. The SE pins of each net with more than 32 of them are split here
+# into groups of at most 32 neighbouring pins, each behind a buffer of its
+# own.
 if {$pass eq "slow"} {
+  detailed_placement
+  set enable_pins [dict create]
+  foreach pin [get_pins -hierarchical */SE] {
+    dict lappend enable_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set split_nets 0
+  set split_buffers 0
+  dict for {net_name pins} $enable_pins {
+    if {[llength $pins] <= 32} {
+      continue
+    }
+    set placed {}
+    foreach pin $pins {
+      set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+      lappend placed [list $pin {*}[lmap value $location {ord::dbu_to_microns $value}]]
+    }
+    set placed [lsort -real -index 1 $placed]
+    set groups [expr {([llength $placed] + 31) / 32}]
+    set size [expr {([llength $placed] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $placed]} {incr first $size} {
+      set group [lrange $placed $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+      set name "scan_enable_split_$split_buffers"
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [lmap item $group {lindex $item 0}] \
+        -buffer_name $name -net_name $name -location [list $x $y]
+      incr split_buffers
+    }
+    incr split_nets
+  }
+  puts "pws grt repair: $split_nets scan enable nets split behind $split_buffers buffers"
+  estimate_parasitics -global_routing
   repair_design_helper
 }
 if {$pass in {fast slow}} {

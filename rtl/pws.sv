@@ -61,16 +61,18 @@ module pws #(
   logic ctl_clk;
   logic core_rst;
   logic ctl_rst;
+  logic ctl_rst_core;
 
   pws_clock_div u_clock_div (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .ctl_rst_n   (ctl_rst_n),
-    .test_mode   (test_mode),
-    .ctl_clk     (ctl_clk),
-    .ctl_clk_out (ctl_clk_out),
-    .core_rst    (core_rst),
-    .ctl_rst     (ctl_rst)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .ctl_rst_n    (ctl_rst_n),
+    .test_mode    (test_mode),
+    .ctl_clk      (ctl_clk),
+    .ctl_clk_out  (ctl_clk_out),
+    .core_rst     (core_rst),
+    .ctl_rst      (ctl_rst),
+    .ctl_rst_core (ctl_rst_core)
   );
 
   // control registers
@@ -188,7 +190,7 @@ module pws #(
   pws_tile_map u_tile_map (
     .clk            (clk),
     .rst            (core_rst),
-    .ctl_rst        (ctl_rst),
+    .ctl_rst        (ctl_rst_core),
     .head_valid     (head_valid),
     .head_row       (head_tile[11:5]),
     .advance        (advance),
@@ -234,7 +236,7 @@ module pws #(
   ) u_resident (
     .clk                (clk),
     .rst                (core_rst),
-    .ctl_rst            (ctl_rst),
+    .ctl_rst            (ctl_rst_core),
     .test_mode          (test_mode),
     .head_valid         (head_valid),
     .head_tile          (head_tile),

@@ -6,7 +6,8 @@ module pws_clock_div (
   output logic ctl_clk,
   output logic ctl_clk_out,
   output logic core_rst,
-  output logic ctl_rst
+  output logic ctl_rst,
+  output logic ctl_rst_core
 );
 
   logic       toggle;
@@ -15,21 +16,24 @@ module pws_clock_div (
   logic [1:0] restart_edges;
   logic       restart_hold;
   logic       ctl_rst_sampled;
+  logic       ctl_rst_flops;
 
   // core reset sampler
   pws_reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .rst       (core_rst)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rst         (core_rst),
+    .rst_sampled ()
   );
 
   // control reset sampler
   pws_reset_sync u_ctl_reset_sync (
-    .clk       (ctl_clk),
-    .rst_n     (ctl_rst_n),
-    .test_mode (test_mode),
-    .rst       (ctl_rst_sampled)
+    .clk         (ctl_clk),
+    .rst_n       (ctl_rst_n),
+    .test_mode   (test_mode),
+    .rst         (ctl_rst_sampled),
+    .rst_sampled (ctl_rst_flops)
   );
 
   // control reset edge count
@@ -66,6 +70,12 @@ module pws_clock_div (
 
   assign restart_hold = ~test_mode & ~restart_edges[1];
   assign ctl_rst = ctl_rst_sampled | restart_hold;
+
+  // The core domain takes the control reset from the sampler's flops, never
+  // through the test bypass, so no path runs from the ctl_rst_n pin into core
+  // logic. Such a path is timed from ctl_clk_out while test_mode is free, and
+  // its setup blocked the hold repair of the map handshake.
+  assign ctl_rst_core = ctl_rst_flops | restart_hold;
 
   pws_clock_gate u_clock_gate (
     .clk         (clk),

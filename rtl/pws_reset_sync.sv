@@ -2,7 +2,8 @@ module pws_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic rst_sampled
 );
 
   logic stage1_n;
@@ -14,6 +15,7 @@ module pws_reset_sync (
   end
 
   // asserted from stage 1, released from stage 2
-  assign rst = test_mode ? ~rst_n : ~(stage1_n & stage2_n);
+  assign rst_sampled = ~(stage1_n & stage2_n);
+  assign rst = test_mode ? ~rst_n : rst_sampled;
 
 endmodule
