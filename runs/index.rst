@@ -208,3 +208,12 @@ are given once global and detailed routing have run.
      - 0
      - 0
      - die 23,788 (1.798:1)
+   * - t15-s9 (release 1.4 RTL at 99d4ad8, make flow)
+     - 9
+     - GDS after ECO, sign-off timing only (FAIL: hold at FF -12.7 ps into the map acknowledge, SE slew 340 ps on 36 pins)
+     - +26.3
+     - 0
+     - +16.5 (FF -12.7)
+     - 0
+     - 0
+     - die 23,788 (1.798:1)
