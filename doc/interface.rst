@@ -644,9 +644,9 @@ the mask. STATUS reads 0x2 while
 the core is in reset, 0x0 while the map is initialized and 0x1 after that. The
 counters are 32 bits, wrap, and are reset by the core reset only. A counter
 read accepted at ``clk`` edge A returns the count as it stood before that edge.
-It includes every stamp taken, stall edge, placement and grant at edge A-2 or
-earlier, and every fence that appears, credit and completion taken by edge
-A-3, and no later event.
+It includes every stamp taken, stall edge, migration, release and grant at
+edge A-2 or earlier, and every fence that appears, credit and completion
+taken by edge A-3, and no later event.
 
 Map word w holds half w[0] of map row w[7:1], where half 0 is row bits 31:0.
 After a core reset every entry holds bits 1:0 of its tile ID, so every word reads
