@@ -37,6 +37,8 @@ export ADDER_MAP_FILE =
 
 # floorplan
 export PWS_UTILIZATION = 52
+# cell area at RTL freeze (commit aab8645), every flop as its scan flop
+export PWS_FREEZE_CELL_AREA = 6693.9
 export PWS_ASPECT = 1.8
 export PRE_FLOORPLAN_TCL = $(PWS_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL = $(PWS_FLOW)/pins.tcl

@@ -28,13 +28,15 @@ foreach inst [$block getInsts] {
 }
 
 # core at the planned utilization, die at the planned aspect, long side south
-# The margin holds the pins clear of the core's rows and straps. The die's
-# height solves (aspect h - 2 margin)(h - 2 margin) = core area, and both core
-# sides then step by 0.54 um, two rows or ten sites.
+# The outline was fixed at RTL freeze, so the core is sized from the cell area
+# measured then (PWS_FREEZE_CELL_AREA), and a later RTL change is laid out in
+# the same outline. The margin holds the pins clear of the core's rows and
+# straps. The die's height solves (aspect h - 2 margin)(h - 2 margin) = core
+# area, and both core sides then step by 0.54 um, two rows or ten sites.
 set utilization [expr {$::env(PWS_UTILIZATION) / 100.0}]
 set aspect $::env(PWS_ASPECT)
 set margin 2.16
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_area [expr {($::env(PWS_FREEZE_CELL_AREA) + $macro_area) / $utilization}]
 set b [expr {2 * $margin * ($aspect + 1)}]
 set c [expr {4 * $margin * $margin - $core_area}]
 set height [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
