@@ -174,10 +174,13 @@ module pws_resident #(
   // mask of disabled cores, loaded by each CORE_DISABLE write
   // Only a reset of both domains clears it. Stamps taken before a control
   // reset alone can be placed long after it, and must still see the mask.
+  // The strobe is ignored while ctl_rst is high, because at power-up the
+  // control clock can stop before the strobe register is reset, and it then
+  // holds its power-up value into the restart.
   always_ff @(posedge clk) begin
     if (rst & ctl_rst) begin
       core_disabled <= '0;
-    end else if (core_disable_write) begin
+    end else if (core_disable_write & ~ctl_rst) begin
       core_disabled <= core_disable;
     end
   end
