@@ -217,3 +217,12 @@ are given once global and detailed routing have run.
      - 0
      - 0
      - die 23,788 (1.798:1)
+   * - rel15-s9 (release 1.4 RTL at af26186, make signoff)
+     - 9
+     - GDS after ECO, own checks, whole sign-off (FAIL: gate-level simulation from one random start)
+     - +20.6
+     - 0
+     - +23.6 (FF +4.3 in both modes)
+     - 0
+     - 0
+     - die 23,788 (1.798:1)
