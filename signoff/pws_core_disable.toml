@@ -1,6 +1,7 @@
 # Release 1.3: the per-core disable, made as an ECO on the final database of
 # release 1.2. The design is the patched copy of the checkout that make writes
-# under build/core_disable.
+# under build/core_disable at commit 52b402f, where this configuration runs.
+# Release 1.4 carries the change in its RTL, and make no longer builds it.
 include = "signoff/pws.limits.toml"
 name = "pws-core_disable"
 design = "build/core_disable/pws.json"
