@@ -10,7 +10,8 @@ run (*route-s9*). Rows 22 to 26 came from the review of the change notice for
 the per-core disable (release 1.3, ``doc/ecn_core_disable.rst``) by a reviewer
 who had the requirements, the released specification and the notice only, and
 row 27 from the bench of that change. Rows 28 to 30 are faults of release 1.3
-found at the ports, mended in the RTL of release 1.4. Bench runs are named by their ``test`` plusarg. Model runs are
+found at the ports, mended in the RTL of release 1.4, and rows 31 and 32 came
+from the runs of that RTL (*t15-s9* and *rel15-s9*). Bench runs are named by their ``test`` plusarg. Model runs are
 named as in ``model/run_models.sh``, where ``fence_msg`` checks the message
 model ``model/murphi/pws_fence_msg.m`` and ``resident_pipe`` the pipeline model
 ``model/murphi/pws_resident_pipe.m``. The other model runs remove one rule
@@ -176,3 +177,13 @@ stage or sign-off run that checks them.
      - High
      - The core loads its mask on each CORE_DISABLE write and keeps it through a reset of either domain alone. Only a reset of both domains clears it. The register still reads 0 after a control reset.
      - ``test=ctl_reset`` (the sequence above with a rewrite after the reset, and with stamps flowing through it and no rewrite), ``make bench-slots`` at ``SLOTS`` = 24
+   * - 31
+     - The mend of row 29 made the map acknowledge read the control reset. With ``test_mode`` free, as in the flow's repair sessions, a path ran from the ``ctl_rst_n`` pin through the reset sampler's test bypass into that flop and was timed against ``ctl_clk_out``. It missed hold by 22.4 ps at FF and left the repair no setup room, so the real path from ``map_req_toggle`` missed hold by 12.7 ps at FF in the sign-off.
+     - Medium
+     - The core logic takes the control reset from the sampler's flops without the bypass (``ctl_rst_core``), so no path runs from the pin into core logic. Functional behaviour is unchanged.
+     - Sign-off ``slack`` (hold at FF in ``func`` and ``shift``), run *t15-s9*
+   * - 32
+     - At power-up the control clock can stop before any ``ctl_clk`` edge has reset the CORE_DISABLE write strobe (row 21). The mask of row 30 was cleared while both resets were high and then loaded the strobe's power-up value after the core reset ended, so a core could start disabled. The final netlist showed it from one random start.
+     - High
+     - The mask takes the strobe only while the control reset is low, by which time the control domain has seen its reset on two edges.
+     - Sign-off gate-level simulation (random and all-ones power-up states), run *rel15-s9*
