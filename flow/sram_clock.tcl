@@ -84,11 +84,19 @@ proc clock_driver_location {net} {
   error "pws clock: [$net getName] has no driver"
 }
 
-# the net that feeds the buffer driving a clock net, or nothing at the root
+# the net that feeds the buffer driving a clock net, or nothing at the root.
+# The port's own net has no driving buffer beside which a feed could stand, so
+# a feed climbs no higher than the net below it.
 proc clock_parent {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [clock_buffer [$iterm getInst]]} {
-      return [[[$iterm getInst] findITerm A] getNet]
+      set parent [[[$iterm getInst] findITerm A] getNet]
+      foreach driver [$parent getITerms] {
+        if {[$driver isOutputSignal]} {
+          return $parent
+        }
+      }
+      return ""
     }
   }
   return ""
