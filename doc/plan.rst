@@ -765,9 +765,9 @@ register after the mean (run *ports5-s9*). Each tap is therefore driven by a fee
 beside the tapped net's driver. The 20 ps lag of the gated branches moves
 the mean of all registers later, towards the late end of the port
 registers, which lies on the long branch wires in the middle of the block.
-In run *rel13-s9* the port registers lie from -35.4 to +27.6 ps about the
-mean at SS, and the sign-off puts the farthest at 35.4 ps at SS, 30.7 ps at
-TT and 31.1 ps at FF.
+In run *rel15-s9* the port registers lie from -18.6 to +35.4 ps about the
+mean at SS, and the sign-off puts the farthest at 35.4 ps at SS, 37.0 ps at
+TT and 38.4 ps at FF.
 
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
@@ -797,8 +797,8 @@ router put 87 um of that wire on M4 for core 2, and 47 um on M2 and M3 and
 64 um on M4 for core 3, where the feeds of cores 0 and 1 run on M5 and M6.
 The feed wire then takes 95 and 104 ps at FF, against 54 and 59 ps
 estimated on M5 at the tree. Hold repair covers the inputs of these two
-SRAMs, which lead by 12.4 and 11.1 ps at FF in run *rel13-s9*. A layer
-range for the feed nets would hold their delay.
+SRAMs. In run *rel15-s9* the SRAMs lead their drivers by 45.7 to 66.2 ps at FF
+once routed. A layer range for the feed nets would hold their delay.
 
 IR drop
 ~~~~~~~

@@ -226,3 +226,12 @@ are given once global and detailed routing have run.
      - 0
      - 0
      - die 23,788 (1.798:1)
+   * - rel16-s9 (release 1.4 RTL at 733eb36, make signoff)
+     - 9
+     - detailed route; closure ECO stopped with 44 routing violations
+     - +9.5 (before the ECO)
+     -
+     - not judged
+     - 0
+     - 44 (ECO)
+     - die 23,788 (1.798:1)
