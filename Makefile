@@ -55,16 +55,30 @@ final:
 # result is the fill stage of its own variant, from which the stock final
 # report and GDS follow. A pass without violations copies its input unchanged.
 ECO_RESULTS = $(abspath $(WORK))/results/asap7/pws/eco
-ECO = $(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+ECO = $(ORFS) run FLOW_VARIANT=eco
 ECO_INPUT ?= $(RESULTS)/6_final.odb
 
+# A pass edits in one session and writes its output at once when it changes
+# nothing. Otherwise it writes an edited database, which is routed in rounds
+# of one session each, since the router cannot route again within a session
+# the wires that were taken off there.
+# arguments: corner, repair, log name, input database, output name
+define eco_pass
+	rm -f $(ECO_RESULTS)/$(5) $(ECO_RESULTS)/$(basename $(5))_edited.odb
+	$(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNERS=$(1) PWS_ECO_REPAIR=$(2) \
+		RUN_LOG_NAME_STEM=$(3) PWS_ECO_ODB=$(4) PWS_ECO_OUTPUT=$(5)
+	for round in 1 2 3 4; do \
+		test -f $(ECO_RESULTS)/$(5) && break; \
+		$(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_detail_route.tcl CORNERS=$(1) PWS_ECO_REPAIR=$(2) \
+			RUN_LOG_NAME_STEM=$(3)_route_$$round PWS_ECO_OUTPUT=$(5) || exit 1; \
+	done
+	test -f $(ECO_RESULTS)/$(5) || { echo "pws: routing of the ECO pass $(3) left violations after four rounds"; exit 1; }
+endef
+
 eco:
-	$(ECO) CORNERS=slow PWS_ECO_REPAIR=setup RUN_LOG_NAME_STEM=7_1_eco_setup \
-		PWS_ECO_ODB=$(ECO_INPUT) PWS_ECO_OUTPUT=7_1_eco_setup.odb
-	$(ECO) CORNERS=slow PWS_ECO_REPAIR=hold RUN_LOG_NAME_STEM=7_2_eco_hold_slow \
-		PWS_ECO_ODB=$(ECO_RESULTS)/7_1_eco_setup.odb PWS_ECO_OUTPUT=7_2_eco_hold_slow.odb
-	$(ECO) CORNERS=fast PWS_ECO_REPAIR=hold RUN_LOG_NAME_STEM=7_3_eco_hold_fast \
-		PWS_ECO_ODB=$(ECO_RESULTS)/7_2_eco_hold_slow.odb PWS_ECO_OUTPUT=6_1_fill.odb
+	$(call eco_pass,slow,setup,7_1_eco_setup,$(ECO_INPUT),7_1_eco_setup.odb)
+	$(call eco_pass,slow,hold,7_2_eco_hold_slow,$(ECO_RESULTS)/7_1_eco_setup.odb,7_2_eco_hold_slow.odb)
+	$(call eco_pass,fast,hold,7_3_eco_hold_fast,$(ECO_RESULTS)/7_2_eco_hold_slow.odb,6_1_fill.odb)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 

@@ -41,8 +41,9 @@ global_route -start_incremental
 
 # violations
 # Setup is judged in functional operation, with scan_en and test_mode held.
-# The clock tree is left as built, since the tree meets the clock slew limit
-# when it is built and a cut leaf here would move hold after its repair.
+# The clock tree is left as built, since a cut leaf here would move hold after
+# its repair, so a slew or capacitance violation on a clock net is reported
+# here and mended in the clock tree stage.
 if {$repair eq "setup"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   set slack [sta::worst_slack_cmd max]
@@ -50,7 +51,29 @@ if {$repair eq "setup"} {
   set capacitance_violations [sta::max_capacitance_violation_count]
   puts [format "pws eco: %s corner, setup %.1f ps, %d slew and %d capacitance violations" \
     $corner [expr {1e12 * $slack}] $slew_violations $capacitance_violations]
-  set clean [expr {$slack >= 0 && !$slew_violations && !$capacitance_violations}]
+
+  # OpenSTA counts the violations but names them only in its report.
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators -verbose
+  set report [utl::teeStringEnd]
+  set violating_pins [regexp -all -line -inline {^Pin (\S+) [\^v]$} $report]
+  if {[llength $violating_pins] / 2 != $slew_violations + $capacitance_violations} {
+    error "pws eco: [expr {[llength $violating_pins] / 2}] violating pins named for [expr {$slew_violations + $capacitance_violations}] violations"
+  }
+  set violating_nets {}
+  set clock_violations 0
+  foreach {-> pin_name} $violating_pins {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_violations
+    } else {
+      dict set violating_nets [$net getName] $net
+    }
+  }
+  if {$clock_violations} {
+    puts "pws eco: $clock_violations violations on clock nets are left to the clock tree stage"
+  }
+  set clean [expr {$slack >= 0 && ![dict size $violating_nets]}]
 } else {
   set slack [sta::worst_slack_cmd min]
   puts [format "pws eco: %s corner, hold %.1f ps" $corner [expr {1e12 * $slack}]]
@@ -75,10 +98,24 @@ if {$repair eq "setup"} {
   # platform's wire load model (EST-0027), because it cannot estimate nets
   # over a read SPEF (EST-0104). In run rel12-s9 this pass reached +11.4 ps
   # so, and 0.0 ps once the changed nets were routed and extracted, so it
-  # repairs to a 25 ps margin.
-  set ::env(SETUP_SLACK_MARGIN) 25
-  repair_design_helper
-  repair_timing_helper -setup -skip_buffer_removal
+  # repairs to a 25 ps margin. In run rel16-s9 the same model found nine nets
+  # over the slew limit that the extracted parasitics found within it, so
+  # only the nets named above are open to repair_design.
+  if {[dict size $violating_nets]} {
+    set kept {}
+    foreach net [get_nets *] {
+      if {![dict exists $violating_nets [[sta::sta_to_db_net $net] getName]]} {
+        lappend kept $net
+      }
+    }
+    set_dont_touch $kept
+    repair_design_helper
+    unset_dont_touch $kept
+  }
+  if {$slack < 0} {
+    set ::env(SETUP_SLACK_MARGIN) 25
+    repair_timing_helper -setup -skip_buffer_removal
+  }
 } else {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
   repair_timing_helper -hold
@@ -132,6 +169,11 @@ dict for {name net} $touched {
   }
 }
 puts "pws eco: [llength $changed] cells changed or moved, [dict size $touched] nets to route again"
+if {![llength $changed]} {
+  file copy -force $input_odb $output_odb
+  file copy -force $spef [file rootname $output_odb].spef
+  exit
+}
 global_route -end_incremental
 
 # The router rips up and reroutes every net with a non-default rule when it
@@ -147,66 +189,6 @@ foreach net [$block getNets] {
 }
 puts "pws eco: $released untouched nets routed under a non-default rule keep their wires"
 
-# detailed route
-# A routed block can stop the router with DRT-1231 on a pin of a net that was
-# not touched. That net loses its wires as well, and the router runs again.
-set route_args [list -output_drc [file join $::env(REPORTS_DIR) eco_${repair}_${corner}_drc.rpt] -verbose 1]
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {![llength $pins]} {
-    error $message
-  }
-  foreach {-> pin_name} $pins {
-    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
-    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "pws eco: [$net getName] is routed again for DRT-1231 at $pin_name"
-  }
-}
-if {$failed} {
-  error "pws eco: detailed routing failed $attempt times"
-}
-if {[repair_antennas]} {
-  utl::teeStringBegin
-  detailed_route {*}$route_args
-  set log [utl::teeStringEnd]
-}
-check_antennas
-
-# A database that the router left with violations must never reach sign-off.
-set counts [regexp -all -inline {Number of violations = (\d+)} $log]
-if {![llength $counts]} {
-  error "pws eco: no violation count in the router's output"
-}
-set violations [lindex $counts end]
-if {$violations} {
-  error "pws eco: detailed routing left $violations violations ([lindex $route_args 1])"
-}
-puts "pws eco: detailed routing clean"
-
-# fill
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_db $output_odb
-
-# Extraction comes after the database is written, since it drops the
-# router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [file rootname $output_odb].spef
-read_spef [file rootname $output_odb].spef
-if {$repair eq "setup"} {
-  puts [format "pws eco: after repair, setup %.1f ps, %d slew and %d capacitance violations" \
-    [expr {1e12 * [sta::worst_slack_cmd max]}] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-} else {
-  puts [format "pws eco: after repair, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}]]
-}
+# The edited database is routed in rounds of their own sessions, by
+# eco_detail_route.tcl.
+write_db [file rootname $output_odb]_edited.odb

@@ -184,6 +184,49 @@ for {set round 0} {$round < 8} {incr round} {
     break
   }
 }
+
+# feed repeaters
+# A feed that has climbed to a net near the root crosses the block. In run
+# rel16-s9 a 245 um feed from one tree buffer gave 375 ps of slew at the
+# SRAM's buffer at the slow corner, against a limit of 320 ps. A feed longer
+# than 100 um is cut into equal steps by repeaters, along the row of the feed
+# first and then along the SRAM's channel.
+set feed_step [ord::microns_to_dbu 100.0]
+set repeaters 0
+dict for {name tap} $taps {
+  set feed [dict get $tap feed]
+  set load [[dict get $tap buffer] findITerm A]
+  lassign [$feed getLocation] feed_x feed_y
+  lassign [[dict get $tap buffer] getLocation] end_x end_y
+  set across [expr {abs($end_x - $feed_x)}]
+  set length [expr {$across + abs($end_y - $feed_y)}]
+  set count [expr {int(ceil(double($length) / $feed_step)) - 1}]
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set distance [expr {$length * $index / ($count + 1)}]
+    if {$distance <= $across} {
+      set x [expr {$end_x > $feed_x ? $feed_x + $distance : $feed_x - $distance}]
+      set y $feed_y
+    } else {
+      set x $end_x
+      set y [expr {$end_y > $feed_y ? $feed_y + $distance - $across : $feed_y - $distance + $across}]
+    }
+    set load_pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    insert_buffer -buffer_cell [$tree_buffer getName] -load_pins [list $load_pin] \
+      -buffer_name "[$feed getName]_repeater" -net_name "[$feed getName]_repeater" \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set net [$load getNet]
+    $net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set load [[$iterm getInst] findITerm A]
+      }
+    }
+    incr repeaters
+  }
+}
+puts "pws clock: $repeaters repeaters on SRAM feeds over 100 um"
+estimate_parasitics -placement
+sta::worst_slack_cmd max
 foreach corner {fast slow} {
   set leads [dict values [dict map {name tap} $taps {sram_clock_lead $tap $corner}]]
   puts [format "pws clock: SRAM taps lead by %.0f to %.0f ps at the %s corner before trimming" \
