@@ -187,3 +187,8 @@ stage or sign-off run that checks them.
      - High
      - The mask takes the strobe only while the control reset is low, by which time the control domain has seen its reset on two edges.
      - Sign-off gate-level simulation (random and all-ones power-up states), run *rel15-s9*
+   * - 33
+     - The lane 3 staging SRAMs lead their drivers by less than 50 ps at FF from every tree level, so their feeds climb to the net beside the tree's root and cross the block. In run *rel16-s9* one BUFx24 drove 245 um of feed wire to each of two of them, and their buffers' inputs reached 375 and 365 ps of slew at SS, against a limit of 320 ps.
+     - Medium
+     - A feed longer than 100 um is cut into equal steps by repeaters. The closure ECO leaves clock nets alone, so it reports such a miss for the clock tree stage.
+     - Sign-off ``electrical`` (slew at SS), run *rel17-s9*

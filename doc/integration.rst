@@ -6,7 +6,7 @@ placed four times in the GPU. Every copy is the same layout and is integrated
 from the views below, which ``make views`` writes from the final database of
 the block. The behaviour at the ports is specified in *Pixel wave scheduler
 interface*, and the budgets are derived in *Pixel wave scheduler
-specification*. The figures of the layout come from run *rel15-s9*, the database of
+specification*. The figures of the layout come from run *rel17-s9*, the database of
 release 1.4.
 
 Views
@@ -51,7 +51,7 @@ into ``VIEWS_DIR``. The views are not kept in the repository. The cell is named
 Outline and pins
 ----------------
 
-The outline is 206.82 x 115.02 um (run *rel15-s9*), the SIZE of the
+The outline is 206.82 x 115.02 um (run *rel17-s9*), the SIZE of the
 abstract. Signals route on M2 to M7 inside the block, and M8 and M9 carry only
 the power grid. The top must not route over the block on any layer.
 
@@ -97,11 +97,11 @@ every SRAM taken at 3 mW. Sign-off computes the drop at the typical corner,
 where 3% of 0.70 V is 21 mV. The drops of the levels add, so the limit is
 shared between the block, measured from its M9 pins, and the GPU's grid above
 them. The block alone drops 14.2 mV on VDD and 14.9 mV on VSS in run
-*rel15-s9*, at the staging SRAMs of lane 3, and leaves the GPU's grid at least
+*rel17-s9*, at the staging SRAMs of lane 3, and leaves the GPU's grid at least
 6.1 mV. The check counts each SRAM at its Liberty power at the workload's
 activity with the specification's 3 mW on top (167.6 mW for the 21 SRAMs in
-run *rel15-s9*), which is above the 63 mW that the specification takes, and
-188.8 mW in all. The SRAM power rests on the kit's typical-only views and is
+run *rel17-s9*), which is above the 63 mW that the specification takes, and
+188.9 mW in all. The SRAM power rests on the kit's typical-only views and is
 an estimate.
 
 .. list-table:: Static IR drop per rail
@@ -114,15 +114,15 @@ an estimate.
    * - Limit, whole path from the GPU's supply to the cells
      - 21
      - 21
-   * - Block, from its M9 pins (sign-off of run *rel15-s9*)
+   * - Block, from its M9 pins (sign-off of run *rel17-s9*)
      - 14.2
      - 14.9
    * - Left to the GPU's grid above each copy
      - 6.8
      - 6.1
 
-Each copy draws its own current, 188.8 mW at the workload's activity in run
-*rel15-s9*, or about 270 mA per rail at 0.70 V.
+Each copy draws its own current, 188.9 mW at the workload's activity in run
+*rel17-s9*, or about 270 mA per rail at 0.70 V.
 
 Clocks
 ------
@@ -149,14 +149,14 @@ described under Resets.
      - SS
      - FF
    * - Mean arrival of ``clk`` at the registers (ps)
-     - 380.9
-     - 243.0
+     - 395.4
+     - 246.5
    * - Arrival of ``clk`` at the registers, earliest and latest (ps)
-     - 352 to 421
-     - 213 to 285
+     - 366 to 449
+     - 222 to 290
    * - ``clk`` to ``ctl_clk_out`` in the model, rising, at 4 fF (ps)
-     - 291
-     - 187
+     - 295
+     - 195
 
 Timing model
 ------------
@@ -323,17 +323,17 @@ timed against ``ctl_clk_out`` at its pin. The minimum delay of every port is 0.
 In ``shift`` every port has 3 ns in and out against a 10 ns ``clk``. With the
 timing model the top's own analysis takes the place of the budgets. They hold as
 given when the top's registers at a copy's ports are clocked at that copy's mean
-clock arrival, 380.9 ps at SS and 243.0 ps at FF in run *rel15-s9* (see Clocks).
+clock arrival, 395.4 ps at SS and 246.5 ps at FF in run *rel17-s9* (see Clocks).
 
 The block's own port registers do not all sit at that mean. The specification
-holds them within 55.6 ps of it, and in run *rel15-s9* the sign-off puts the
-farthest at 35.4 ps at SS, 37.0 ps at TT and 38.4 ps at FF. The budgets hold
+holds them within 55.6 ps of it, and in run *rel17-s9* the sign-off puts the
+farthest at 22.5 ps at SS, 17.7 ps at TT and 14.6 ps at FF. The budgets hold
 as given, because the block's sign-off times every port against its budget
 with the real arrival of its register, and those checks pass at every
 corner. An early register spends part of the block's side of an input budget
 on clock, and a late one part of an output budget.
 
-.. list-table:: Port registers of ``clk`` against the mean arrival, run *rel15-s9* (ps)
+.. list-table:: Port registers of ``clk`` against the mean arrival, run *rel17-s9* (ps)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -342,29 +342,29 @@ on clock, and a late one part of an output budget.
      - TT
      - FF
    * - ``stamp_*``
-     - -13.1 to +35.4
-     - -9.4 to +37.0
-     - -7.2 to +38.4
+     - -11.3 to +10.6
+     - -10.3 to +11.2
+     - -10.1 to +11.4
    * - ``cmp_*``
-     - -10.3 to -1.4
-     - -7.4 to +2.3
-     - -5.4 to +4.9
+     - -8.7 to +6.7
+     - -8.0 to +8.6
+     - -8.0 to +9.9
    * - ``fence_*``
-     - -4.1 to +35.0
-     - -2.1 to +36.3
-     - -0.9 to +37.4
+     - -7.1 to +9.6
+     - -5.9 to +10.4
+     - -5.5 to +10.5
    * - ``disp_*``
-     - -18.6 to +35.1
-     - -14.2 to +36.7
-     - -11.6 to +38.1
+     - -11.9 to +10.1
+     - -10.5 to +10.6
+     - -10.1 to +11.7
    * - ``rst_n``
-     - +7.9 to +8.1
-     - +10.2 to +10.4
-     - +11.9 to +12.2
+     - +4.3 to +5.3
+     - +5.2 to +6.1
+     - +5.4 to +6.3
 
 These figures come from ``make clock-report`` on the run's database and SPEF,
 whose set of port registers is close to the sign-off's but not the same (572
-registers on ``clk`` against the sign-off's 590).
+registers on ``clk`` against the sign-off's 591).
 
 Estimates and open figures
 --------------------------
@@ -377,15 +377,15 @@ Estimates and open figures
      - Status
    * - SRAM timing in the models
      - Estimate, from the kit's typical view without the sign-off derate
-   * - Power (188.8 mW) and current per rail (270 mA)
+   * - Power (188.9 mW) and current per rail (270 mA)
      - From the workload on the final netlist at the typical corner, with the SRAMs' typical-only Liberty
    * - Block share of the IR-drop limit
-     - From the sign-off of run *rel15-s9*, with the SRAM power an estimate
+     - From the sign-off of run *rel17-s9*, with the SRAM power an estimate
    * - Outline
-     - 206.82 x 115.02 um, from run *rel15-s9*
+     - 206.82 x 115.02 um, from run *rel17-s9*
    * - Mean clock arrival, insertion, port-register offsets and ``clk`` to ``ctl_clk_out``
-     - From run *rel15-s9* (sign-off, ``make clock-report`` and the models)
+     - From run *rel17-s9* (sign-off, ``make clock-report`` and the models)
    * - Hold inside the block
-     - Met in ``func`` and ``shift`` at SS, TT and FF in run *rel15-s9*, by 4.3 ps at FF
+     - Met in ``func`` and ``shift`` at SS, TT and FF in run *rel17-s9*, by 5.5 ps at FF
    * - Port budgets, clock periods, pin order and layers
      - Fixed by the specification and the interface

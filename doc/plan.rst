@@ -765,9 +765,9 @@ register after the mean (run *ports5-s9*). Each tap is therefore driven by a fee
 beside the tapped net's driver. The 20 ps lag of the gated branches moves
 the mean of all registers later, towards the late end of the port
 registers, which lies on the long branch wires in the middle of the block.
-In run *rel15-s9* the port registers lie from -18.6 to +35.4 ps about the
-mean at SS, and the sign-off puts the farthest at 35.4 ps at SS, 37.0 ps at
-TT and 38.4 ps at FF.
+In run *rel17-s9* the port registers lie from -11.9 to +10.6 ps about the
+mean at SS, and the sign-off puts the farthest at 22.5 ps at SS, 17.7 ps at
+TT and 14.6 ps at FF.
 
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
@@ -788,17 +788,17 @@ take back any whole buffer delay of excess. The offset is thus made of the
 tree's own levels and scales with the tree between corners. Because a tap
 moves by whole levels and a level takes about twice as long at SS as at FF,
 the offset at SS comes out at 84 to 140 ps rather than 80 (run *tree-s9*).
-Once routed, the lane 3 staging SRAMs of cores 2 and 3 lead by only 11.0 and
-10.5 ps at FF in run *rel12-s9*, against 53.8 and 55.2 ps on the clock tree
-database with placement parasitics. Their taps are placed as planned. Each
-feed buffer stands by the tree's delay buffers at about x = 70 um and drives
-about 220 um of wire to the SRAM's own buffer at x = 180 to 193 um. The
-router put 87 um of that wire on M4 for core 2, and 47 um on M2 and M3 and
-64 um on M4 for core 3, where the feeds of cores 0 and 1 run on M5 and M6.
-The feed wire then takes 95 and 104 ps at FF, against 54 and 59 ps
-estimated on M5 at the tree. Hold repair covers the inputs of these two
-SRAMs. In run *rel15-s9* the SRAMs lead their drivers by 45.7 to 66.2 ps at FF
-once routed. A layer range for the feed nets would hold their delay.
+No tree level gives the lane 3 staging SRAMs 50 ps of lead at FF, so their
+feeds climb to the delay buffers beside the tree's root, at about x = 25 um,
+and cross the block to the SRAMs' buffers at x = 180 to 193 um. A feed
+longer than 100 um is cut into equal steps by repeaters, because one BUFx24
+driving about 245 um of such a feed gave 375 ps of slew at SS, against a
+limit of 320 ps (run *rel16-s9*). The cut also shortens the feed's delay. On
+the same placement the lane 3 SRAMs lead by 16 to 31 ps at FF with the
+repeaters and by -5 to 24 ps without. Once routed, the SRAMs lead their
+drivers by 1.1 to 70.4 ps at FF in run *rel17-s9*, and the lane 3 SRAMs by
+1.1 to 19.0 ps. Hold repair covers the inputs of every SRAM that leads by
+less than 50 ps.
 
 IR drop
 ~~~~~~~

@@ -235,3 +235,12 @@ are given once global and detailed routing have run.
      - 0
      - 44 (ECO)
      - die 23,788 (1.798:1)
+   * - rel17-s9 (release 1.4 at e6405ab, make signoff)
+     - 9
+     - GDS, ECO with nothing to repair, own checks, whole sign-off (FAIL only on a stale pending row; PASS and ``--release`` PASS on the same database at ce7723b)
+     - +24.8
+     - 0
+     - +27.7 (FF +5.5 in both modes)
+     - 0
+     - 0
+     - die 23,788 (1.798:1)
