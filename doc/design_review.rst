@@ -10,8 +10,8 @@ run (*route-s9*). Rows 22 to 26 came from the review of the change notice for
 the per-core disable (release 1.3, ``doc/ecn_core_disable.rst``) by a reviewer
 who had the requirements, the released specification and the notice only, and
 row 27 from the bench of that change. Rows 28 to 30 are faults of release 1.3
-found at the ports, mended in the RTL of release 1.4, and rows 31 and 32 came
-from the runs of that RTL (*t15-s9* and *rel15-s9*). Bench runs are named by their ``test`` plusarg. Model runs are
+found at the ports, mended in the RTL of release 1.4, and rows 31 to 33 came
+from the runs of that RTL (*t15-s9*, *rel15-s9* and *rel16-s9*). Bench runs are named by their ``test`` plusarg. Model runs are
 named as in ``model/run_models.sh``, where ``fence_msg`` checks the message
 model ``model/murphi/pws_fence_msg.m`` and ``resident_pipe`` the pipeline model
 ``model/murphi/pws_resident_pipe.m``. The other model runs remove one rule

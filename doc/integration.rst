@@ -6,8 +6,8 @@ placed four times in the GPU. Every copy is the same layout and is integrated
 from the views below, which ``make views`` writes from the final database of
 the block. The behaviour at the ports is specified in *Pixel wave scheduler
 interface*, and the budgets are derived in *Pixel wave scheduler
-specification*. The figures of the layout come from run *rel17-s9*, the database of
-release 1.4.
+specification*. The figures of the layout come from run *rel17-s9*, whose layout
+run *rel18-s9* rebuilt and signed off as release 1.4.
 
 Views
 -----

@@ -244,3 +244,12 @@ are given once global and detailed routing have run.
      - 0
      - 0
      - die 23,788 (1.798:1)
+   * - rel18-s9 (release 1.4 at ce7723b, make signoff)
+     - 9
+     - GDS, ECO with nothing to repair, own checks, whole sign-off PASS, ``--release`` PASS; the layout of rel17-s9
+     - +24.8
+     - 0
+     - +27.7 (FF +5.5 in both modes)
+     - 0
+     - 0
+     - die 23,788 (1.798:1)
