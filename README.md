@@ -51,7 +51,7 @@ The outline was fixed at RTL freeze (commit aab8645) from the cell area measured
 - Hold at FF is met by +5.5 ps (u_lane_xbar.pack_quad[42]$_DFF_P_/QN to u_lane_xbar.lane_data[42]$_DFF_P_/D).
 - The worst setup path at SS (+24.8 ps) runs from g_packer[0].u_packer.fill[3]$_SDFFE_PP0P_/QN into u_lane_xbar.lane_data[233]$_DFF_P_/D.
 - The margin pass at global route adds 3,828 delay cells for 20 ps of hold at FF.
-- Once routed, 12 of the 21 SRAMs lead their drivers by less than the planned 50 ps at FF in `rel18-s9`, and the lane 3 staging SRAMs, whose feeds come from beside the tree's root, by only 1.1 to 19.0 ps. Hold repair covers their inputs. The feed repeaters (one at least every 100 um) were judged on that run and on `rel16-s9`'s placement only.
+- Once routed, 12 of the 21 SRAMs lead their drivers by less than the planned 50 ps at FF in `rel18-s9`, and the lane 3 staging SRAMs, whose feeds come from beside the tree's root, by only 1.1 to 19.0 ps. Hold repair covers their inputs. The feed repeaters (at most 100 um apart) were judged on that run and on `rel16-s9`'s placement only.
 - The scan enable split at global route (32 SE pins a net at most) was judged on run `t15-s9`'s global route and four routed runs (`rel15-s9` to `rel18-s9`), none with a slew violation on a scan enable net. The ratio of extracted to estimated slew of a net is not known before routing.
 - The closure ECO's routing rounds ran only on `rel16-s9`'s database (its FF hold pass, clean in the second round). In the release run no pass had anything to repair.
 - The delay cells that `flow/hold_mend.tcl` adds are named from `[clock clicks]`, so two builds of one commit give the same layout under other cell names, and databases whose checksums differ (runs `rel17-s9` and `rel18-s9`).
